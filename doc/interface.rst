@@ -1,0 +1,283 @@
+Interface specification
+=======================
+
+``seam_aligner`` takes the five seams' overlap strips from the sensor receiver,
+estimates each seam's displacement, gain and offset once per line, and returns a
+blended strip and a 64-bit record per seam and line to the ISP. This document
+specifies everything that can be seen at its ports and registers. The arithmetic
+of the estimate is in :doc:`estimator`.
+
+Ports
+-----
+
+====================  ===  =====  ======  =========================================
+port                  dir  width  clock   meaning
+====================  ===  =====  ======  =========================================
+``clk``               in   1              core clock, 1.0 GHz
+``rst_n``             in   1      async   core reset, active low
+``rx_valid``          in   1      clk     receiver beat valid
+``rx_ready``          out  1      clk     block takes a beat
+``rx_data``           in   48     clk     four 12-bit pixels, pixel 0 in bits 11:0
+``rx_seam``           in   3      clk     seam of the strip, 0 to 4
+``rx_side``           in   1      clk     0 left strip, 1 right strip
+``rx_last``           in   1      clk     last beat of the strip
+``isp_strip_valid``   out  1      clk     blended beat valid
+``isp_strip_ready``   in   1      clk     ISP takes a blended beat
+``isp_strip_data``    out  48     clk     four blended 12-bit pixels, pixel 0 in bits 11:0
+``isp_strip_seam``    out  3      clk     seam of the blended strip
+``isp_strip_last``    out  1      clk     last beat of the blended strip
+``isp_record_valid``  out  1      clk     record valid
+``isp_record_ready``  in   1      clk     ISP takes the record
+``isp_record_data``   out  64     clk     ``{offset, gain, dy, dx}``, ``dx`` in bits 15:0
+``isp_record_seam``   out  3      clk     seam of the record
+``pclk``              in   1              APB clock, 200 MHz, asynchronous to ``clk``
+``presetn``           in   1      async   APB reset, active low
+``psel``              in   1      pclk    APB select
+``penable``           in   1      pclk    APB enable
+``pwrite``            in   1      pclk    APB write
+``paddr``             in   12     pclk    APB byte address
+``pwdata``            in   32     pclk    APB write data
+``prdata``            out  32     pclk    APB read data
+``pready``            out  1      pclk    APB ready
+``pslverr``           out  1      pclk    APB error
+``test_mode``         in   1      static  0 in operation, 1 throughout scan test
+``scan_en``           in   1      static  scan shift enable
+``scan_in``           in   8      clk     scan chain inputs
+``scan_out``          out  8      clk     scan chain outputs
+``bist_start``        in   1      pclk    a rising edge starts the memory BIST
+``bist_done``         out  1      pclk    the last BIST run has ended
+``bist_fail``         out  20     pclk    per-macro fail flags of the last run
+====================  ===  =====  ======  =========================================
+
+Every output is driven straight from a register. No input reaches an output
+without passing a register. In operation ``test_mode`` and ``scan_en`` are 0.
+
+Links
+-----
+
+All three links transfer a beat on a rising edge of ``clk`` where valid and
+ready are both high. A valid beat holds its data until it is taken; the block
+never withdraws ``isp_strip_valid`` or ``isp_record_valid`` before the beat is
+taken. Ready may change at any time; the block's ``rx_ready`` does not depend
+on ``rx_valid``.
+
+Strip order
+~~~~~~~~~~~
+
+A line is ten strips in this order: seam 0 left, seam 0 right, seam 1 left,
+seam 1 right, and so on to seam 4 right. A strip is 16 beats of 4 pixels, and
+``rx_last`` is high on its 16th beat only. ``rx_seam`` and ``rx_side`` are the
+same on all beats of a strip.
+
+The receiver stage checks the order. A beat whose seam or side is not the one
+expected, or a ``rx_last`` on any beat but the 16th (or missing on the 16th),
+is an order error. The block then sets ``STATUS.order_error``, drops the line
+in progress, and accepts and discards beats up to and including a beat with
+``rx_last = 1``, ``rx_seam = 4`` and ``rx_side = 1``. The next beat is taken as
+the first beat of seam 0 left of a new line. A dropped line does not count: the
+next complete line takes its number.
+
+After a core reset the receiver stage is in the same discarding state, because
+it cannot know where in a line the sensor is. A sensor that restarts at seam 0
+left after the reset therefore loses that first line.
+
+Back-pressure
+~~~~~~~~~~~~~
+
+The block may hold ``rx_ready`` low at any beat. It does so in these cases:
+
+* while the core is in reset (``rx_ready`` is low in the first cycle of reset
+  and rises no earlier than the second cycle after the internal reset ends),
+* from the end of the current line while a BIST run is pending or running,
+* at the first beat of a strip of seam ``s`` while line ``n - 1`` of seam ``s``
+  has not been finished, where ``n`` is the line being received. A seam's line
+  is finished when its estimate, blend and record have left the engine, or at
+  once for lines that are not estimated.
+
+The receiver may therefore run at most one line ahead of the engine. A stalled
+ISP stalls the engine (see below), the engine holds off the receiver, and no
+accepted beat is lost or overwritten.
+
+Outputs
+~~~~~~~
+
+For every complete line ``n >= 43`` and every seam in order 0 to 4, the block
+sends one blended strip of 16 beats (``isp_strip_last`` on the 16th,
+``isp_strip_seam`` the seam) and one record (``isp_record_seam`` the seam). The
+strip and record links are independent; the block starts a seam only when the
+output FIFO is empty and the record buffer is empty, so a record waiting on a
+stalled record link holds the next seam back, and the next record can never
+overwrite it. For lines 0 to 42 after a reset or BIST run nothing is sent (the
+first-lines rule, see :doc:`estimator`). The blended strip of line ``n`` is the
+centre line ``n - 16`` of the window.
+
+The record holds the final displacement of the line and the gain and offset
+used for its blend:
+
+=======  =====  =================================================
+bits     field  format
+=======  =====  =================================================
+15:0     dx     signed, 1/256 pixel along the row, -4096 to 4095
+31:16    dy     signed, 1/256 line across lines, -1792 to 1792
+47:32    gain   unsigned, 4096 is 1.0
+63:48    offset signed, in 12-bit pixel units
+=======  =====  =================================================
+
+Line budget
+~~~~~~~~~~~
+
+With lines offered back to back, the block paces the receiver through
+``rx_ready``. In steady state the number of ``clk`` cycles between the accepted
+first beats of consecutive lines must stay at or below 9,500 (the line time at
+100 kHz is 10,000 cycles).
+
+Memory sharing
+~~~~~~~~~~~~~~
+
+Each seam has four single-port macros. The schedule keeps the receiver's
+writes and the engine's reads on different seams: the receiver waits at the
+first beat of seam ``s`` until seam ``s``'s previous line is finished, and the
+engine starts seam ``s`` of a line only when the whole line has arrived and the
+pyramid builder has finished seam ``s``. A receiver write and an engine read
+therefore never meet on one macro. Each macro's input multiplexer still gives
+the receiver's write priority, and the testbench asserts on every cycle that no
+read meets a write on one macro.
+
+Resets
+------
+
+Each domain's reset pin is sampled by a two-flop synchronizer in its own
+domain, and every register has a synchronous reset or none. The shortest reset
+pulse is four cycles of the domain's clock. With ``test_mode = 1`` the
+synchronizers are bypassed so that the tester drives the internal resets
+directly.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+A core reset stops the datapath at once: the receiver stage, the engine, the
+builder, the output FIFO and the record buffer clear, and the fill count goes
+to zero. ``rx_ready``, ``isp_strip_valid`` and ``isp_record_valid`` are low
+from the first cycle of the internal reset. A blended strip that was partly
+sent is cut short without ``isp_strip_last``. The core registers, ``INIT_*``
+included, return to their reset values, so software writes its initial
+displacements, gains and offsets again after a core reset.
+
+The macros are not cleared; the first-lines rule ensures that nothing written
+before the reset is used.
+
+A BIST run in progress is abandoned. Its result on the APB side is
+``BIST_STATUS.done = 1`` with ``BIST_STATUS.aborted = 1`` and every fail flag
+set.
+
+APB during a core reset
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The core raises an in-reset flag from the first cycle of its internal reset
+until 16 ``clk`` cycles after it ends. The APB side sees the flag through a
+synchronizer.
+
+* While the APB side sees the flag, an access to a core register completes in
+  its first access cycle with ``pslverr = 1`` and no effect. APB-side registers
+  (``ID``, ``BIST_*``) respond normally.
+* An access to a core register that was open when the core reset began ends
+  either with its normal result (its acknowledge was already on its way) or
+  with ``pslverr = 1``. Both are allowed; it never hangs and never returns
+  cleared data without ``pslverr``. The core answers a request that it finds
+  high after its reset only once the 16-cycle stretch has ended, so that an
+  acknowledge already on its way is taken first.
+* The APB side raises a new request to the core only when the acknowledge is
+  low and the flag is clear.
+
+APB reset alone
+~~~~~~~~~~~~~~~
+
+An APB reset clears the APB side (bridge, ``BIST_*`` status, ``bist_done``,
+``bist_fail``) and leaves the core, its registers included, running. An access
+that was open is lost. A write whose request the core had already seen takes
+effect. The first access after ``presetn`` has been high for two ``pclk``
+edges completes normally. A BIST run in progress finishes in the core, but its
+result is not reported.
+
+Memory BIST
+-----------
+
+A BIST run is started by writing 1 to ``BIST_CONTROL.start`` or by a rising
+edge on ``bist_start`` (sampled on ``pclk``). A start while a run is pending
+or running is ignored.
+
+The core then stops the receiver at the end of the current line, finishes
+every accepted line (estimates, blends and records) and waits until both ISP
+links are empty. Only then does it switch the macros to the BIST inputs. The
+macro enables are held inactive for 8 cycles before and after each switch of
+the test multiplexers, so that a late select can never meet an access.
+
+The controller runs March C- on all 20 macros in parallel, with all-zero and
+all-one words:
+``up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)``.
+A read compares the whole word; any mismatch sets that macro's sticky fail
+flag. A run takes about 2,600 cycles from the switch to the end.
+
+After the run the fill count is zero and the receiver resumes at a line
+boundary; the first-lines rule applies as after a reset. ``bist_done`` rises
+and ``bist_fail`` shows the result, both on ``pclk``.
+
+=================  ===========================================
+``bist_fail`` bit  macro
+=================  ===========================================
+``4s + 0``         seam ``s`` reference bank, 256 x 128
+``4s + 1``         seam ``s`` even-line warp bank, 256 x 64
+``4s + 2``         seam ``s`` odd-line warp bank, 256 x 64
+``4s + 3``         seam ``s`` pyramid bank, 256 x 64
+=================  ===========================================
+
+Registers
+---------
+
+The APB slave decodes ``paddr[11:0]``. APB-side registers complete with no wait
+state. Core registers complete when the core's acknowledge comes back through
+the synchronizers, typically 4 to 5 ``pclk`` cycles. An unmapped address
+completes with ``pslverr = 1`` and no effect. A write to a read-only register
+is ignored without error.
+
+=======================  =====  ======  ====  ============================================
+register                 addr   side    acc   fields
+=======================  =====  ======  ====  ============================================
+``ID``                   0x000  APB     RO    ``0x5EA1_0100``
+``BIST_CONTROL``         0x004  APB     WO    bit 0 ``start`` (write 1 to start; reads 0)
+``BIST_STATUS``          0x008  APB     RO    bit 0 ``done``, bit 1 ``busy``, bit 2 ``aborted``, bit 3 ``any_fail``
+``BIST_FAIL``            0x00C  APB     RO    bits 19:0 fail flags of the last run
+``STATUS``               0x010  core    RO    bit 0 ``order_error`` (sticky), bit 1 ``filled`` (44 lines in), bits 31:16 lines since reset or BIST, saturating at 65535
+``STATUS_CLEAR``         0x014  core    WO    bit 0 clears ``order_error``
+``INIT_DISPLACEMENT(s)`` 0x100  core    RW    bits 15:0 ``dx``, 31:16 ``dy``; reset 0
+                         + 16s
+``INIT_GAIN_OFFSET(s)``  0x104  core    RW    bits 15:0 ``gain``, 31:16 ``offset``; reset gain 4096, offset 0
+                         + 16s
+``DISPLACEMENT(s)``      0x108  core    RO    current ``dx``, ``dy`` of seam ``s``
+                         + 16s
+``GAIN_OFFSET(s)``       0x10C  core    RO    current ``gain``, ``offset`` of seam ``s``
+                         + 16s
+=======================  =====  ======  ====  ============================================
+
+``s`` runs from 0 to 4. ``INIT_*`` values outside the displacement range are
+clamped when they are loaded. The core loads a seam's state from its
+``INIT_*`` registers whenever fewer than 44 lines are in, so a write takes
+effect for the next refill and has no effect on a seam that is already
+estimating. ``DISPLACEMENT``
+and ``GAIN_OFFSET`` read the state that the next line of the seam starts from.
+
+Requests that meet
+------------------
+
+=============================================  ===============================================
+case                                           outcome
+=============================================  ===============================================
+receiver write and engine read, one macro      cannot happen (schedule); write wins
+builder and engine, one pyramid bank           cannot happen (builder runs on another seam)
+APB access during a core reset                 ``pslverr``, no effect
+BIST start during traffic                      receiver stops at the line end; all accepted lines finish and drain first
+BIST start while a run is busy                 ignored
+APB start and ``bist_start`` in one cycle      one run
+INIT write while a seam estimates              takes effect after the next reset or BIST run
+``STATUS_CLEAR`` and a new order error         the error stays set
+=============================================  ===============================================
