@@ -16,7 +16,7 @@ module ICGx2_ASAP7_75t_L (
     input  wire CLK
 );
     reg enable_latch;
-    always @(CLK or ENA or SE) begin
+    always_latch begin
         if (!CLK) enable_latch = ENA | SE;
     end
     assign GCLK = CLK & enable_latch;
