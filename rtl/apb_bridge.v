@@ -103,7 +103,8 @@ module apb_bridge (
 
     wire control_write = local_access & ~local_error & pwrite & (paddr[3:2] == 2'd1) & pwdata[0];
     wire pin_start     = bist_start_q & ~bist_start_prev_q;
-    wire start_run     = (bist_state_q == BIST_IDLE) & (control_write | pin_start);
+    wire start_idle    = (bist_state_q == BIST_IDLE) | (bist_state_q == BIST_RELEASE);
+    wire start_run     = start_idle & (control_write | pin_start);
     wire abort_run     = ((bist_state_q == BIST_ARM) | (bist_state_q == BIST_REQUEST)) & in_reset_seen;
     wire finish_run    = (bist_state_q == BIST_REQUEST) & ~in_reset_seen & bist_ack_seen;
 
@@ -148,8 +149,13 @@ module apb_bridge (
                     end
                 end
                 default: begin
-                    if (!bist_ack_seen)
+                    if (start_run) begin
+                        bist_state_q <= BIST_ARM;
+                        done_q       <= 1'b0;
+                        aborted_q    <= 1'b0;
+                    end else if (!bist_ack_seen) begin
                         bist_state_q <= BIST_IDLE;
+                    end
                 end
             endcase
         end
@@ -206,7 +212,9 @@ module apb_bridge (
     end
 
     // APB-side read data
-    wire        bist_busy   = (bist_state_q != BIST_IDLE);
+    // The release state only waits for the last acknowledge to fall, and a new
+    // start is taken there, so it does not count as busy.
+    wire        bist_busy   = (bist_state_q == BIST_ARM) | (bist_state_q == BIST_REQUEST);
     wire [31:0] bist_status = {28'd0, |fail_q, aborted_q, bist_busy, done_q};
     wire [31:0] local_data  = (paddr[3:2] == 2'd0) ? ID_VALUE :
                               (paddr[3:2] == 2'd2) ? bist_status :
