@@ -86,8 +86,9 @@ Back-pressure
 
 The block may hold ``rx_ready`` low at any beat. It does so in these cases:
 
-* while the core is in reset (``rx_ready`` is low in the first cycle of reset
-  and rises no earlier than the second cycle after the internal reset ends),
+* while the core is in reset (``rx_ready`` is low from the first clock edge of
+  the internal reset and rises no earlier than the second cycle after it
+  ends),
 * from the end of the current line while a BIST run is pending or running,
 * at the first beat of a strip of seam ``s`` while line ``n - 1`` of seam ``s``
   has not been finished, where ``n`` is the line being received. A seam's line
@@ -158,7 +159,7 @@ Core reset alone
 A core reset stops the datapath at once: the receiver stage, the engine, the
 builder, the output FIFO and the record buffer clear, and the fill count goes
 to zero. ``rx_ready``, ``isp_strip_valid`` and ``isp_record_valid`` are low
-from the first cycle of the internal reset. A blended strip that was partly
+from the first clock edge of the internal reset. A blended strip that was partly
 sent is cut short without ``isp_strip_last``. The core registers, ``INIT_*``
 included, return to their reset values, so software writes its initial
 displacements, gains and offsets again after a core reset.
@@ -173,7 +174,7 @@ set.
 APB during a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The core raises an in-reset flag from the first cycle of its internal reset
+The core raises an in-reset flag from the first clock edge of its internal reset
 until 16 ``clk`` cycles after it ends. The APB side sees the flag through a
 synchronizer.
 
@@ -234,11 +235,15 @@ and ``bist_fail`` shows the result, both on ``pclk``.
 Registers
 ---------
 
-The APB slave decodes ``paddr[11:0]``. APB-side registers complete with no wait
-state. Core registers complete when the core's acknowledge comes back through
-the synchronizers, typically 4 to 5 ``pclk`` cycles. An unmapped address
+The APB slave decodes ``paddr[11:0]``; the APB side owns ``0x000`` to
+``0x00F`` and passes every other address to the core. APB-side registers
+complete with no wait state. A core register completes when the core's
+acknowledge comes back through the synchronizers, 5 or 6 ``pclk`` cycles from
+the setup phase. An unmapped or unaligned address, or a seam number above 4,
 completes with ``pslverr = 1`` and no effect. A write to a read-only register
-is ignored without error.
+is ignored without error, and a write-only register reads 0. Starting a BIST
+run clears ``done``, ``aborted`` and the fail flags, so they read 0 while it
+runs.
 
 =======================  =====  ======  ====  ============================================
 register                 addr   side    acc   fields

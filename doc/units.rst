@@ -20,7 +20,7 @@ instance                      module                    job
 ``u_receiver``                ``receiver_stage``        input registers, order check, line commit, bank writes
 ``u_row_filter``              ``pyramid_row_filter``    row filter of level 0 on the arriving strips
 ``u_builder``                 ``pyramid_builder``       level-1 and level-2 rows, once per committed line
-``u_slice_0`` .. ``u_slice_4``  ``seam_slice``          four macros of a seam, their registers and comparators
+``g_seam[s].u_slice``          ``seam_slice``            four macros of seam ``s``, their registers and comparators
 ``u_engine``                  ``engine``                sequencer, warp, gradient accumulator, solver
 ``u_blend``                   ``gain_blend``            blend, gain-offset tracker, output FIFO, record buffer
 ``u_regs``                    ``core_registers``        core register file, APB handshake on the core side
@@ -31,7 +31,7 @@ instance                      module                    job
 Inside a slice the macros are ``u_ref`` (``sram_256x128``), ``u_even``,
 ``u_odd`` and ``u_pyr`` (``sram_256x64``), each holding its macro as
 ``u_macro`` and its test multiplexer as ``u_test_mux`` (``test_mux``). So the
-reference macro of seam 2 is ``u_slice_2/u_ref/u_macro``.
+reference macro of seam 2 is ``g_seam[2].u_slice/u_ref/u_macro``.
 
 Memory maps
 -----------

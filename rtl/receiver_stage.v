@@ -201,7 +201,15 @@ module receiver_stage (
 
     always @(posedge commit_clk) begin
         line_number_q <= current_line_q;
-        line_filled_q <= filled_q | fill_reached;
+    end
+
+    // The blend unit loads its seam state while this is low, so it must be
+    // known from reset on.
+    always @(posedge clk) begin
+        if (rst | restart)
+            line_filled_q <= 1'b0;
+        else if (line_done)
+            line_filled_q <= filled_q | fill_reached;
     end
 
     // The commit leaves one cycle after the last write, so the slices have taken it.

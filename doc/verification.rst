@@ -1,0 +1,196 @@
+Verification
+============
+
+The top-level testbench ``seam_aligner_tb`` (``tb/seam_aligner_tb.sv``) holds
+the block once as ``dut`` and plays the sensor receiver, the ISP and the APB
+master around it. It is written from :doc:`interface` and the reference
+model's case files, not from the RTL, and it never looks inside the design. Every
+blended beat and every record that the block sends is compared with the model,
+and every link and reset rule of the interface is checked on every cycle.
+
+Each run is selected by ``+test=NAME`` and ends with ``BENCH PASS`` as its
+last line, or prints ``BENCH FAIL`` with the reason and the ``clk`` cycle of
+the first fault. Before it passes, a run prints how many blended beats,
+records and receiver beats it checked, so that an empty run is easy to spot.
+
+Running
+-------
+
+``tb/bench.f`` lists the RTL, the SRAM models in ``tb/sram/``, the kit cells
+and the testbench, and finds any further module in ``rtl/`` by its file name.
+Runs start from the top of the repository, because the case files are read
+from ``tests/cases/``. With Verilator, for example::
+
+    verilator --binary --timing -Wno-fatal -f tb/bench.f --top-module seam_aligner_tb -o bench
+    obj_dir/bench +test=workload +period_ns=1
+
+The same file list runs in the project's four-state simulator, whose command
+is given in ``tools/``.
+
+=========================  =================================================================
+plusarg                    meaning
+=========================  =================================================================
+``+test=NAME``             the run, from the table below
+``+period_ns=P``           ``clk`` period in ns, 1 if not given; ``pclk`` is always 5 ns
+``+cases=DIR``             folder of the scenes, ``tests/cases`` if not given
+``+scene=NAME``            the first scene of a traffic run, in place of its default
+``+seed=N``                seed of the random ready and gap pattern of run ``edge``
+``+sram_fault=PATH``       read data bit 5 stuck at 1 in the SRAM model at ``PATH``
+=========================  =================================================================
+
+The scenes and the file formats are described in the reference model's README
+(Case files, Scenes). A scene whose files are missing, short or out of strip
+order stops the run with ``BENCH FAIL`` before any traffic.
+
+Sensor stream
+-------------
+
+A run builds the whole sensor stream before it starts and tags every beat with
+the line number that the block must give it, or marks it as a beat that the
+block must discard. After a core reset the block discards up to the end of a
+seam 4 right strip, so the stream starts with a discarded line (workload,
+limits, edge) or with the last strip of one (the other runs). The receiver
+beat is offered with ``rx_valid`` high until it is taken, and only the
+``edge`` run leaves gaps between beats.
+
+Checks in every run
+-------------------
+
+The monitor samples every port on the rising edge of its clock. The bench
+drives its own inputs on the falling edge, so that no input changes on an
+edge that samples it.
+
+* A valid beat on either ISP link stays valid and unchanged until it is taken.
+  Only a core reset may cut it short.
+* ``isp_strip_last`` is high on every 16th beat and on no other. Blended
+  strips and records arrive in seam order 0 to 4, and each seam is constant
+  within its strip.
+* Every blended beat and record equals the next one the model gives, and
+  nothing arrives that the model does not give.
+* Neither ISP link runs more than one seam ahead of the other, because the
+  block starts a seam only with the output FIFO and the record buffer empty.
+* The receiver runs at most one line ahead of the engine. When the bench's
+  first beat of seam ``s`` of line ``n`` (``n >= 44``) is taken, every record
+  before that of seam ``s`` of line ``n - 1`` must have been taken, and so must
+  every blended beat before it. For example, seam 2 of line 45 may start only
+  after seven records have been taken (five of line 43 and two of line 44).
+* ``rx_ready``, ``isp_strip_valid`` and ``isp_record_valid`` are low from the
+  fourth ``clk`` edge that samples ``rst_n`` low until the third edge after it
+  rises. This allows for the two synchronizer flops and the output register.
+* From the first reset on, ``rx_ready``, both ISP valids, ``pready``,
+  ``bist_done`` and ``bist_fail`` are never unknown. ``pslverr`` and the read
+  data are never unknown when an access completes.
+* APB-side registers complete with no wait state, and no access may take more
+  than 64 ``pclk`` cycles.
+* A watchdog ends the run when nothing has moved on any link for 30,000
+  ``clk`` cycles.
+
+March C- makes ten passes over 256 words with at most one access a cycle, so
+no BIST run can be shorter than 2,560 cycles. The bench fails a shorter run,
+and it uses this bound for the time in which the receiver and the ISP links
+must stay quiet after the links have drained.
+
+Test plan
+---------
+
+The last column names the sections of :doc:`interface` and the rows of
+:doc:`design_review` that a run covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - run
+     - what it checks
+     - rule or review case
+   * - ``workload``
+     - INIT written from the scene and read back, lines back to back, ISP
+       always ready. Every output is compared with the model. The longest
+       interval between the accepted first beats of consecutive lines from
+       line 44 on is printed as ``FIGURE line_cycles`` and must be at most
+       9,500 ``clk`` cycles. At the end ``DISPLACEMENT`` equals the last record
+       of each seam and ``STATUS`` counts 49 lines with ``filled`` set.
+     - Line budget, Outputs, Registers; R8
+   * - ``bist``
+     - A run from idle started by ``BIST_CONTROL``, with ``BIST_STATUS.busy``,
+       ``rx_ready`` and the ISP valids checked during it. All 20 macros pass on
+       the registers and the pins. The time from the write to ``bist_done``
+       is printed as ``FIGURE bist_cycles`` and must be between 2,560 and
+       20,000 cycles. Starts during a run are ignored and none is queued.
+       Then a run started by the ``bist_start`` pin, a run started by both in
+       one cycle (one run only), an APB reset during a run (no result
+       reported), and a core reset during a run (``done`` and ``aborted``,
+       every fail flag set), each followed by a clean run.
+     - Memory BIST, APB reset alone, Core reset alone, Requests that meet; R6
+   * - ``bist_fault``
+     - With ``+sram_fault=g_seam[2].u_slice.u_odd.u_macro`` exactly ``bist_fail`` bit
+       10 is set, with ``any_fail``, on the register and the pins.
+     - Memory BIST (fail flag table)
+   * - ``limits``
+     - The limits scene (dy of +7, +1 and -7 on all four phases of ``n mod 4``,
+       dx of +15 and -16 pixels) against the model.
+     - Estimator windows; R1
+   * - ``edge``
+     - The edge scene, where the alpha term holds the unobserved component,
+       with random gaps on the receiver link and random ready patterns on both
+       ISP links.
+     - Links, Estimator solver
+   * - ``stalls``
+     - On the limits scene: ``isp_strip_ready`` low for 20 cycles after beat 3
+       of the first blended strip, then ``isp_record_ready`` low for 5,000
+       cycles from the third record with the strip link running, then both
+       links low for 12,000 cycles in the second estimated line. The link and
+       one-line-ahead checks hold throughout and every output matches.
+     - Back-pressure, Outputs; R4
+   * - ``core_reset``
+     - The shortest core reset (4 cycles) at 17 points across an open read and
+       an open write of ``INIT_DISPLACEMENT``. Each access ends, a read returns
+       the written value or ``pslverr``, and the register is cleared after.
+       Then the workload scene with a core reset in the middle of seam 1 right
+       of line 44. Core registers answer ``pslverr`` in their first access
+       cycle during the reset and in the first cycle after it, ``ID`` answers
+       normally, and the ``INIT`` registers are back at their reset values.
+       The sensor continues the interrupted line, which is discarded, and then
+       sends the second scene, whose every output must match.
+     - Core reset alone, APB during a core reset, Strip order; R5, R7
+   * - ``apb_reset``
+     - The second scene with register traffic, an APB reset during an open
+       read while the lines fill and another during an open write once the
+       seams estimate. The first access after each reset (``presetn`` high for
+       two ``pclk`` edges) completes normally, the ``INIT`` registers keep
+       their values, the ``BIST_*`` registers are clear, and every output
+       matches.
+     - APB reset alone; R5
+   * - ``bist_traffic``
+     - The workload scene with BIST started while a blended beat waits on the
+       ISP and 8 beats of seam 1 left of line 44 have been taken. The receiver
+       stops at the end of line 44, the outputs of lines 43 and 44 arrive and
+       match, and the receiver and ISP links stay quiet during the run. The
+       second scene's ``INIT`` values, written while line 44 estimates, apply
+       only after the run, and the second scene then matches from line 0.
+     - Memory BIST, Requests that meet; R6
+   * - ``order_error``
+     - The second scene with five bad lines: a repeated left strip, a
+       ``rx_last`` on beat 7, a missing ``rx_last``, a seam change within a
+       strip, and a wrong seam in line 44 while line 43 is estimated. Each sets
+       ``STATUS.order_error``, which ``STATUS_CLEAR`` clears. The dropped lines
+       do not count, so every output matches and ``STATUS`` counts 46 lines.
+     - Strip order, Registers
+   * - ``registers``
+     - Every register's reset value and ``ID``. Read and write of all ten
+       ``INIT`` registers with two complementary patterns, and
+       ``DISPLACEMENT`` and ``GAIN_OFFSET`` following them with the
+       displacement clamped. Writes to read-only registers ignored, write-only
+       registers, ten unmapped addresses with ``pslverr`` and no effect. An APB
+       reset keeps the core registers, and a core reset clears them and
+       refuses core accesses while it lasts.
+     - Registers, APB during a core reset
+
+What the testbench cannot see
+-----------------------------
+
+That no engine read meets a receiver write on one macro, and that the BIST
+select never meets an access, cannot be observed at the ports. The slices
+assert the first on every cycle in every run. For the second, all the bench
+can check from outside is that every macro passes BIST and that the traffic
+before and after a run is correct.
