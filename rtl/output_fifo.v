@@ -121,7 +121,14 @@ module output_fifo #(
     always @(posedge beat_clk) begin
         isp_strip_data <= {beat_pixel[3], beat_pixel[2], beat_pixel[1], beat_pixel[0]};
         isp_strip_seam <= held_seam_q;
-        isp_strip_last <= (read_beat_q == 4'd15);
+    end
+
+    // A control output, so it is known from reset on
+    always @(posedge clk) begin
+        if (rst)
+            isp_strip_last <= 1'b0;
+        else if (load_beat)
+            isp_strip_last <= (read_beat_q == 4'd15);
     end
 
     assign strip_held = held_q;
