@@ -1,0 +1,202 @@
+Project checks
+==============
+
+Sign-off covers timing, equivalence, the layout and the testbench. Four
+properties of the seam aligner fall outside it, so we check them with short
+scripts of our own: the test logic on the macro inputs, the share of SLVT
+cells, unknown control outputs after reset, and the shape of the clock tree
+around the macros. Each check exits non-zero when its rule is broken, and each
+has a bad input in ``tests/cases/`` that shows it failing.
+
+Test logic on the macro inputs
+------------------------------
+
+:doc:`specification` (Test) allows one gate of test logic on every functional
+SRAM address, data and enable path, the AO22 of the wrapper's test
+multiplexer. ``scripts/check_test_logic.py`` checks this on a gate-level
+netlist. It is meant for the routed netlist and runs just as well on the
+synthesized one.
+
+The script reads the netlist itself (flat or hierarchical, with escaped names,
+assigns and bus bits) and takes pin directions from the platform's LEF files.
+Anything it does not understand, such as behavioural code or an unknown cell,
+stops it with exit code 2 rather than being skipped. Then it walks back from
+every input pin of every macro except ``clk``. Each walk passes buffers and
+inverters only (``BUF*``, ``INV*``, ``HB*``, ``CKINV*``) and stops at the
+first other cell:
+
+#. From the macro pin, the first cell must be an AO22.
+#. From the two inputs of each AND pair of that AO22, exactly one must reach
+   a select register, ``func_select`` on one pair and ``bist_select`` on the
+   other. Timing repair may swap the inputs of a pair, so the script does not
+   rely on pin names.
+#. From the data input of the functional pair, the walk must reach a
+   flip-flop of the same slice (the request register) and pass no cell that
+   the select registers reach.
+#. From the data input of the BIST pair, the walk must reach a flip-flop (the
+   slice's BIST command register).
+
+Inverters count as buffers because the kit's flip-flops only have a QN
+output, so synthesis puts an inverter after nearly every request register.
+An inverter there is not test logic, and equivalence checking catches a wrong
+polarity. The select registers are found by instance name or by the name of
+the net they drive (``func_select``, ``bist_select``), so a netlist that
+renames its registers still passes as long as it keeps net names.
+
+The script expects exactly these 20 macros and reports any macro that is
+missing or that it does not recognise:
+
+=====================  ===================  =====================  ======
+bank                   macro                pins checked           count
+=====================  ===================  =====================  ======
+``u_ref``              ``fakeram_256x128``  ``ce_in``, ``we_in``,  138
+                                            8 address, 128 data
+``u_even``, ``u_odd``  ``fakeram_256x64``   ``ce_in``, ``we_in``,  74
+and ``u_pyr``                               8 address, 64 data
+=====================  ===================  =====================  ======
+
+Across five seams that is 5 x (138 + 3 x 74) = 1,800 pins. The report has one
+line per macro with its pin count and the pins that passed, then every
+violation, for example::
+
+    g_seam[0].u_slice/u_even/u_macro  fakeram_256x64       74     72
+    total                               1 macros           74     72
+    VIOLATION: g_seam[0].u_slice/u_even/u_macro/we_in: reaches AND2x2_ASAP7_75t_L extra_after, not a test multiplexer
+
+``--only`` limits the check to the macros whose names match an expression
+(with ``.`` between levels), which is how the bad case below is run on one
+bank. Exit code 1 means at least one violation, a missing macro or no macro
+pin at all.
+
+SLVT share
+----------
+
+:doc:`specification` (Floorplan) limits SLVT cells to 25% of the cells.
+``scripts/count_vt.py`` counts the cells of a netlist by the kit's threshold
+suffix (``_SL``, ``_L``, ``_R``) and reports the SLVT share of their sum. Fill,
+tap and decap cells (``FILLER*``, ``TAPCELL*``, ``DECAP*``) are left out,
+because their number follows the core area and not the logic. Macros have no
+suffix and are listed as not counted. The script exits 1 above the limit and
+2 on a netlist that cannot be read or holds no standard cell.
+
+Unknown outputs after reset
+---------------------------
+
+``tb/reset_x_tb.sv`` runs the RTL in the four-state simulator from an all-X
+start. It holds ``rst_n`` and ``presetn`` low for 8 cycles of ``pclk``
+(40 of ``clk``) with every other input at a defined idle value, releases both,
+and samples the outputs on the falling edge of ``clk`` for 400 cycles. It
+fails if any of these control outputs is X or Z in any of those cycles:
+
+* ``rx_ready``
+* ``isp_strip_valid``, ``isp_strip_last``, ``isp_record_valid``
+* ``pready``, ``pslverr``
+* ``bist_done``, ``bist_fail[19:0]``
+
+Data outputs (``isp_strip_data``, ``isp_record_data``, ``prdata`` and the
+seam numbers) may stay unknown until their valid is asserted. The bench runs
+with ``make reset-x-check``.
+
+Clock tree report
+-----------------
+
+``scripts/report_clock_tree.tcl`` gives the insertion delay and skew of the
+clock tree at the slow and fast corner, for the registers and for the macros'
+clock pins separately. :doc:`specification` (Floorplan) puts the macros'
+clock pins about 60 ps ahead of the registers, and the last line of the report
+gives that lead for each corner. It reads the libraries and corners from
+``flow/seam_aligner/setup.tcl`` and the functional mode of the SDC with
+propagated clocks. Parasitics come from ``SPEF_SLOW`` and ``SPEF_FAST`` when
+both are set, and are estimated from placement otherwise.
+
+The database is given as ``CLOCK_DB`` (an ``.odb`` written by the same tool
+that reads it) or as ``CLOCK_DEF``. The layout tool's ``.odb`` cannot be read
+by OpenROAD, so OpenROAD takes the DEF of that stage::
+
+    CLOCK_DEF=build/seam_aligner/4_cts.def openroad -exit scripts/report_clock_tree.tcl
+
+All figures are late arrivals of the rising edge in ps, and skew is the
+spread of those arrivals (latest minus earliest sink). Clock gates are part
+of the tree and are not counted as sinks.
+
+Bad cases
+---------
+
+Each check must fail on its bad case. The command is run from the top of the
+repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 30 44
+
+   * - check
+     - reads
+     - bad case
+     - command and expected result
+   * - test logic
+     - gate-level netlist
+     - ``tests/cases/test_logic/two_gates.v``: one warp bank, with an extra
+       AND2 after the AO22 on ``we_in`` and one before it on ``addr_in[3]``
+     - ``python3 scripts/check_test_logic.py --only 'g_seam\[0\]\.u_slice\.u_even\.'
+       tests/cases/test_logic/two_gates.v`` exits 1 with two violations
+       (``we_in``, ``addr_in[3]``) and 72 of 74 pins passing
+   * - netlist reader
+     - gate-level netlist
+     - ``tests/cases/test_logic/unparsed.v``: behavioural code
+     - ``python3 scripts/check_test_logic.py tests/cases/test_logic/unparsed.v``
+       exits 2 on the ``reg`` declaration
+   * - SLVT share
+     - gate-level netlist
+     - ``tests/cases/vt_share/slvt_30.v``: 3 of 10 cells SLVT, with 7 fill,
+       tap and decap cells
+     - ``python3 scripts/count_vt.py tests/cases/vt_share/slvt_30.v`` exits 1
+       with a share of 30.0% (it would be 17.6% if the physical cells were
+       counted)
+   * - reset outputs
+     - RTL and bench
+     - ``tests/cases/reset_x/seam_aligner_x.v``: a top whose ``pslverr`` has
+       no reset
+     - ``make reset-x-check-bad`` passes only if the bench fails on this top
+       with ``unknown control output``
+
+The clock tree report has no pass or fail of its own. Its figures are read
+against the targets of :doc:`specification` (Budgets).
+
+Results
+-------
+
+The checks have been run on the RTL, on the synthesized netlist of the whole
+block and on a first routed layout. That layout had one extraction, so its
+SPEF stood in for both corners, and the fast-corner clock figures below are
+estimates.
+
+=================  ======================================  ===================================================
+check              input                                   result
+=================  ======================================  ===================================================
+test logic         synthesized netlist, 58,411 cells       1,800 of 1,800 pins pass on 20 macros
+test logic         routed netlist                          1,800 of 1,800 pins pass, with up to two buffers
+                                                           between an AO22 and its macro pin
+SLVT share         synthesized netlist                     7.2% (4,183 of 58,391 cells)
+SLVT share         routed netlist                          6.2% (4,390 of 70,988 cells)
+reset outputs      RTL                                     fails, ``isp_strip_last`` is X from reset until
+                                                           the first strip, because its output register has
+                                                           no reset
+=================  ======================================  ===================================================
+
+The clock tree of the routed layout, with extracted parasitics, in ps:
+
+======  ======  =========  =======  =========  ========  ========  ========
+corner  clock   sinks      count    min        mean      max       skew
+======  ======  =========  =======  =========  ========  ========  ========
+slow    clk     registers  14,157   313.8      335.9     372.9     59.0
+slow    clk     macros     20       239.2      283.0     372.9     133.7
+slow    pclk    registers  115      127.9      129.6     130.7     2.8
+fast    clk     registers  14,157   187.9      205.2     228.1     40.2
+fast    clk     macros     20       141.5      172.0     223.6     82.0
+fast    pclk    registers  115      73.7       75.2      75.9      2.2
+======  ======  =========  =======  =========  ========  ========  ========
+
+The macros' clock pins lead the registers' mean by 52.9 ps at the slow corner
+and 33.2 ps at the fast one, against the planned 60 ps. Their spread of
+134 ps at the slow corner shows that some macros hang on branches far from
+that target.
