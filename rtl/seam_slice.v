@@ -345,6 +345,23 @@ module seam_slice (
         end
     end
 
+    // The selects are timed as a multicycle path of 8 cycles, so every macro
+    // enable must stay low while a changed select may still be on its way.
+    wire macro_enabled = ref_ce_q | even_ce_q | odd_ce_q | pyr_ce_q | test_en_q;
+
+    always @(posedge clk) begin
+        if (!rst && !$past(rst, 8)) begin
+            assert (!(macro_enabled && ((func_select != $past(func_select, 1)) || ($past(func_select, 1) != $past(func_select, 2)) ||
+                                        ($past(func_select, 2) != $past(func_select, 3)) || ($past(func_select, 3) != $past(func_select, 4)) ||
+                                        ($past(func_select, 4) != $past(func_select, 5)) || ($past(func_select, 5) != $past(func_select, 6)) ||
+                                        ($past(func_select, 6) != $past(func_select, 7)) || ($past(func_select, 7) != $past(func_select, 8)) ||
+                                        (bist_select != $past(bist_select, 1)) || ($past(bist_select, 1) != $past(bist_select, 2)) ||
+                                        ($past(bist_select, 2) != $past(bist_select, 3)) || ($past(bist_select, 3) != $past(bist_select, 4)) ||
+                                        ($past(bist_select, 4) != $past(bist_select, 5)) || ($past(bist_select, 5) != $past(bist_select, 6)) ||
+                                        ($past(bist_select, 6) != $past(bist_select, 7)) || ($past(bist_select, 7) != $past(bist_select, 8)))));
+        end
+    end
+
     // one functional port per macro and cycle
     always @(posedge clk) begin
         if (!rst) begin
