@@ -1,12 +1,13 @@
 Project checks
 ==============
 
-Sign-off covers timing, equivalence, the layout and the testbench. Four
+Sign-off covers timing, equivalence, the layout and the testbench. Five
 properties of the seam aligner fall outside it, so we check them with short
 scripts of our own: the test logic on the macro inputs, the share of SLVT
-cells, unknown control outputs after reset, and the shape of the clock tree
-around the macros. Each check exits non-zero when its rule is broken, and each
-has a bad input in ``tests/cases/`` that shows it failing.
+cells, unknown control outputs after reset, the shape of the clock tree
+around the macros, and the shift through the scan chains. Each check exits
+non-zero when its rule is broken, and each has a bad input that shows it
+failing, kept in ``tests/cases/`` or made from the good netlist at run time.
 
 Test logic on the macro inputs
 ------------------------------
@@ -119,6 +120,62 @@ All figures are late arrivals of the rising edge in ps, and skew is the
 spread of those arrivals (latest minus earliest sink). Clock gates are part
 of the tree and are not counted as sinks.
 
+Scan shift
+----------
+
+:doc:`specification` (Test) puts every register on one of eight scan chains,
+which the layout stitches after the first global placement. Sign-off does not
+trace them, so ``make scan-shift-check`` shifts a pattern through every chain
+of the stitched netlist, ``$(BUILD_DIR)/final.v`` by default, and compares
+what comes out of each ``scan_out`` with what went into its ``scan_in``.
+
+``scripts/scan_shift_bench.py`` first walks each chain back from its output
+port to its input port. The walk passes buffers, inverters, the two port
+gates (the AND2 cells with ``scan_en``), lock-up latches through ``D`` and
+scan flops through ``SI``, and any other cell on the way is a mismatch. The
+chains found must agree with the stitching's chain report
+(``$(BUILD_DIR)/4_scan_chains.txt``) in their number of flops and in their
+first and last flop. Every scan flop must be on exactly one chain, and where
+two neighbouring flops are clocked from different ports (``clk`` and
+``pclk``) a lock-up latch must stand between them. A missing report or any
+such difference ends the check with exit code 1 before the simulation, and a
+netlist that cannot be read with exit code 2. The script then writes the
+bench's inputs into ``build/scan/``: each chain's length from the report, its
+inversion, and models of every cell that the netlist uses. The combinational
+models are written from the kit's Liberty files. The scan flop, lock-up latch
+and clock gate get models of our own, whose outputs change 1 ps after the
+clock edge, so that no capture depends on the order of events in the
+zero-delay clock tree. The macros use the models in ``tb/sram``.
+
+``tb/scan_shift_tb.sv`` then runs the netlist in the four-state simulator
+from an all-X start, with these inputs:
+
+===============  =====================================================
+input            value
+===============  =====================================================
+``clk``          10 ns period
+``pclk``         10 ns period, in phase with ``clk``
+``test_mode``    1, so the reset pins reach the logic directly
+``scan_en``      1, which selects ``SI`` and opens every clock gate
+``rst_n``        1
+``presetn``      1
+other inputs     0
+===============  =====================================================
+
+Inputs change and outputs are sampled on the falling edge. Each chain of
+length L gets a single one followed by zeros over its first L bits, then
+random bits, for three times the longest chain plus 16 cycles (5,368 on the
+current chains). A bit shifted in must come out exactly L rising edges later,
+inverted when L is odd, because each SDFH flop drives only ``QN``. For
+example, chain 0 has 1,783 flops, so the one that goes in on the first cycle
+comes out as a zero on cycle 1,783. The lock-up latch adds no cycle, since it
+is transparent while its launching clock is low. Each chain thus returns at
+least twice its own length. An odd number of inverters on a path is not
+allowed for, so it fails the chain in simulation. The bench prints one line
+per chain (length, inversion, bits compared, errors, result) and ends with
+``scan-shift: N passed, N failed``. Any mismatch, an unknown value included,
+fails the run.
+
 Bad cases
 ---------
 
@@ -158,6 +215,15 @@ repository.
        no reset
      - ``make reset-x-check-bad`` passes only if the bench fails on this top
        with ``unknown control output``
+   * - scan shift
+     - stitched netlist and chain report
+     - made from the good netlist by ``scripts/scan_shift_bad.py`` into
+       ``build/scan/bad/``: ``swapped_chains.txt``, the chain report with the
+       first flops of chains 1 and 2 swapped, and ``enable_cut.v``, the
+       netlist with ``SE`` of the middle flop of chain 4 tied low
+     - ``make scan-shift-check-bad`` passes only if the walk rejects the
+       report with two ``MISMATCH`` lines and the simulation fails chain 4
+       and no other
 
 The clock tree report has no pass or fail of its own. Its figures are read
 against the targets of :doc:`specification` (Budgets).
@@ -181,6 +247,7 @@ SLVT share         routed netlist                          6.2% (4,390 of 70,988
 reset outputs      RTL                                     fails, ``isp_strip_last`` is X from reset until
                                                            the first strip, because its output register has
                                                            no reset
+scan shift         routed netlist, 14,271 scan flops       8 of 8 chains shift, 28,681 bits without error
 =================  ======================================  ===================================================
 
 The clock tree of the routed layout, with extracted parasitics, in ps:
@@ -200,3 +267,13 @@ The macros' clock pins lead the registers' mean by 52.9 ps at the slow corner
 and 33.2 ps at the fast one, against the planned 60 ps. Their spread of
 134 ps at the slow corner shows that some macros hang on branches far from
 that target.
+
+The scan chains of the routed netlist have 1,783 flops (chain 0) and 1,784
+(chains 1 to 7), so chain 0 alone inverts. Chain 7 holds the one lock-up
+latch, where it passes from the ``clk`` registers to the 115 ``pclk`` ones,
+and no chain has an inverter on its path. In the bad netlist, chain 4 loses
+the walking one at its cut flop and gets 898 of its 3,585 bits wrong. The
+check takes about 20 s, most of it in reading the netlist, and the
+simulation of 5,368 cycles on four threads takes about 9 s of that. The bad
+cases take another 35 s. The timing of the shift paths is not part of this
+check, because the clocks are ideal and the cell models carry no timing.
