@@ -1,0 +1,120 @@
+# seam_aligner: synthesis, layout, hand-off views and sign-off
+
+include tools/tools.mk
+-include tools/checks.mk
+
+BLOCK := seam_aligner
+BUILD_DIR ?= build/$(BLOCK)
+RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+SDC_FILE := constraints/$(BLOCK).sdc
+FLOW_SCRIPTS := $(sort $(wildcard flow/lib/*.tcl flow/$(BLOCK)/*.tcl))
+PYTHON_EXE ?= /opt/eda/bin/python
+
+export FLOW_BLOCK := $(BLOCK)
+export BUILD_DIR
+export SDC_FILE
+export FLOW_THREADS
+export NETLIST := $(BUILD_DIR)/1_synth.v
+
+.PHONY: all synth floorplan place cts route final views early signoff ci-flow check-floorplan check-floorplan-bad clean FORCE
+all: final
+
+# Content stamps
+# A stamp holds the hash of a step's inputs and is rewritten only when that
+# hash changes, so a step reruns when its inputs change, not their dates.
+define hash_inputs
+	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	@sha256sum $(1) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Synthesis
+$(BUILD_DIR)/.1_synth.inputs: FORCE
+	$(call hash_inputs,$(RTL_FILES) tools/synth.tcl $(SDC_FILE))
+
+$(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/.1_synth.inputs
+	$(call run_synth,$(BUILD_DIR),$(RTL_FILES))
+
+# Layout stages, each from the database of the one before
+define layout_stage
+$(BUILD_DIR)/.$(1).inputs: $(BUILD_DIR)/$(2) FORCE
+	$$(call hash_inputs,$(BUILD_DIR)/$(2) flow/stages/$(1).tcl $(FLOW_SCRIPTS) $(SDC_FILE))
+
+$(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/.$(1).inputs
+	$$(call run_stage,$(1))
+endef
+
+$(eval $(call layout_stage,2_floorplan,1_synth.v))
+$(eval $(call layout_stage,3_place,2_floorplan.odb))
+$(eval $(call layout_stage,4_scan,3_place.odb))
+$(eval $(call layout_stage,5_detail_place,4_scan.odb))
+$(eval $(call layout_stage,6_cts,5_detail_place.odb))
+$(eval $(call layout_stage,7_global_route,6_cts.odb))
+$(eval $(call layout_stage,8_detail_route,7_global_route.odb))
+$(eval $(call layout_stage,9_fill,8_detail_route.odb))
+$(eval $(call layout_stage,10_final,9_fill.odb))
+
+# GDS: the final DEF with the cells' own layouts merged in
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+CELL_LEF := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef)
+
+$(BUILD_DIR)/10_final.gds: $(BUILD_DIR)/10_final.odb flow/lib/merge_gds.py
+	$(PYTHON_EXE) flow/lib/merge_gds.py --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --def $(BUILD_DIR)/10_final.def --out $@ --lef $(CELL_LEF) --gds $(CELL_GDS)
+
+# Hand-off views, one session for each corner
+$(BUILD_DIR)/views/.done: $(BUILD_DIR)/10_final.gds flow/stages/11_views.tcl
+	@mkdir -p $(BUILD_DIR)/views
+	VIEW_CORNER=slow $(call run_stage,11_views)
+	VIEW_CORNER=fast $(call run_stage,11_views)
+	cp $(BUILD_DIR)/10_final.gds $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef $(SDC_FILE) $(BUILD_DIR)/views/
+	touch $@
+
+# Targets
+synth: $(BUILD_DIR)/1_synth.v
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+place: $(BUILD_DIR)/4_scan.odb
+cts: $(BUILD_DIR)/6_cts.odb
+route: $(BUILD_DIR)/8_detail_route.odb
+final: $(BUILD_DIR)/10_final.gds
+views: $(BUILD_DIR)/views/.done
+
+# The floorplan check reads the placed DEF, the stitching's chain report and
+# the layout settings. Each bad case must fail, with its reason in the log.
+check_inputs = CHECK_DEF=$(1)/4_scan.def CHECK_CHAINS=$(1)/4_scan_chains.txt CHECK_SETUP=$(2)
+BAD_CASES := tests/cases/floorplan_bad tests/cases/floorplan_no_chains
+
+check-floorplan: place
+	$(call check_inputs,$(BUILD_DIR),flow/$(BLOCK)/setup.tcl) $(call run_layout_script,scripts/check_floorplan.tcl) \
+	  > $(BUILD_DIR)/logs/check_floorplan.log 2>&1 || { grep "FAIL\|Error" $(BUILD_DIR)/logs/check_floorplan.log; exit 1; }
+	@grep "^utilisation\|^core\|^scan chains\|check_floorplan" $(BUILD_DIR)/logs/check_floorplan.log
+	$(MAKE) --no-print-directory check-floorplan-bad
+
+check-floorplan-bad:
+	@mkdir -p $(BUILD_DIR)/logs
+	@for case in $(BAD_CASES); do \
+	  log=$(BUILD_DIR)/logs/$$(basename $$case).log; \
+	  if $(call check_inputs,$$case,$$case/layout_settings.tcl) $(call run_layout_script,scripts/check_floorplan.tcl) \
+	      > $$log 2>&1; then \
+	    echo "check_floorplan passed the bad case $$case"; exit 1; \
+	  fi; \
+	  grep "^FAIL\|^Error" $$log; \
+	  echo "check_floorplan rejects $$case, as it must"; \
+	done
+
+# Constraints and taps of the placed design, before any routing
+early: place
+	signoff run signoff/$(BLOCK).toml --early $(BUILD_DIR)/4_scan.def
+
+ci-flow: check-floorplan early
+
+signoff: views check-floorplan
+	signoff run signoff/$(BLOCK).toml
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+FORCE:

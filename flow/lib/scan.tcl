@@ -1,0 +1,324 @@
+# Scan: flop swap after the floorplan, stitching by location after global placement
+
+# DFFHQNxN and SDFHxN share CLK, D and QN. The database swaps a master only
+# for one with the same pins, so each flop is made anew under its own name
+# with its three nets. SE goes to scan_en at once, and SI loops back from the
+# flop's own QN until the stitching, so that no pin is left untimed.
+proc scan_twin {master_name} {
+    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(L|SL)$} $master_name -> size vt]} {
+        return SDFHx${size}_ASAP7_75t_$vt
+    }
+    return ""
+}
+
+proc swap_scan_flops {} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set scan_en [[$block findBTerm scan_en] getNet]
+    set swapped 0
+    foreach inst [$block getInsts] {
+        set twin [scan_twin [[$inst getMaster] getName]]
+        if {$twin eq ""} continue
+        set name [$inst getName]
+        set group [$inst getGroup]
+        set nets {}
+        foreach pin {CLK D QN} {
+            lappend nets $pin [[$inst findITerm $pin] getNet]
+        }
+        odb::dbInst_destroy $inst
+        set scan [odb::dbInst_create $block [$db findMaster $twin] $name]
+        if {$scan eq "NULL"} {
+            error "scan: cannot make $name a $twin"
+        }
+        foreach {pin net} $nets {
+            if {$net ne "NULL"} {
+                [$scan findITerm $pin] connect $net
+            }
+        }
+        if {$group ne "NULL"} {
+            $group addInst $scan
+        }
+        set output [$scan findITerm QN]
+        if {[$output getNet] eq "NULL"} {
+            $output connect [new_net scan_q_[$scan getId]]
+        }
+        [$scan findITerm SI] connect [$output getNet]
+        [$scan findITerm SE] connect $scan_en
+        incr swapped
+    }
+    foreach inst [$block getInsts] {
+        if {[string match DFF* [[$inst getMaster] getName]]} {
+            error "scan: [$inst getName] has no scan twin"
+        }
+    }
+    puts "scan: $swapped flip-flops swapped for scan flops"
+}
+
+# Clock port behind a clock pin, through clock gates and buffers
+proc clock_source {term} {
+    set net [$term getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
+        foreach port [$net getBTerms] {
+            return [$port getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set input [$inst findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm A]
+        }
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    error "scan: no clock port reaches [[$term getInst] getName]"
+}
+
+proc place_near {inst terms} {
+    set x 0
+    set y 0
+    foreach term $terms {
+        lassign [[$term getInst] getLocation] tx ty
+        incr x $tx
+        incr y $ty
+    }
+    set count [llength $terms]
+    $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+    $inst setPlacementStatus PLACED
+}
+
+proc new_cell {master_name name} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    if {$inst eq "NULL"} {
+        error "scan: cannot create $name"
+    }
+    return $inst
+}
+
+proc new_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    if {$net eq "NULL"} {
+        error "scan: cannot create net $name"
+    }
+    return $net
+}
+
+# The RTL ties the scan outputs low through a tie cell and port buffers,
+# which are left without loads once the chains drive the ports.
+proc remove_dead_drivers {net} {
+    if {[$net getBTermCount] > 0} return
+    foreach term [$net getITerms] {
+        if {![$term isOutputSignal]} return
+    }
+    set driver [$net getFirstOutput]
+    set inputs {}
+    if {$driver ne "NULL"} {
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|TIE)} [[$inst getMaster] getName]]} return
+        foreach term [$inst getITerms] {
+            if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+                lappend inputs [$term getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+    foreach input $inputs {
+        remove_dead_drivers $input
+    }
+}
+
+# Scan order
+# The flops are ordered along a serpentine of horizontal strips, clk flops
+# first and pclk flops after them, and the order is cut into equal chains.
+# So a chain crosses clock domains at most once, and there it gets a
+# lock-up latch.
+proc scan_order {flops strip} {
+    set keyed {}
+    foreach inst $flops {
+        lassign [$inst getLocation] x y
+        set row [expr {int($y / $strip)}]
+        set along [expr {$row % 2 ? -$x : $x}]
+        lappend keyed [list $row $along $inst]
+    }
+    return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
+}
+
+proc stitch_scan_chains {chain_count report} {
+    set block [ord::get_db_block]
+    set strip [ord::microns_to_dbu 10.8]
+
+    set domains [dict create clk {} pclk {}]
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        dict lappend domains [clock_source [$inst findITerm CLK]] $inst
+    }
+    set order [concat [scan_order [dict get $domains clk] $strip] [scan_order [dict get $domains pclk] $strip]]
+    set total [llength $order]
+    puts "scan: $total flops, [llength [dict get $domains pclk]] of them on pclk"
+
+    set scan_en [[$block findBTerm scan_en] getNet]
+    set latches 0
+    set start 0
+    set lines {}
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        set end [expr {($chain + 1) * $total / $chain_count}]
+        set members [lrange $order $start [expr {$end - 1}]]
+        set start $end
+
+        # A chain must not end on a synchronizer's first stage, whose output
+        # would then leave the block beside its second stage.
+        if {[string match */stage1_q* [plain_name [lindex $members end]]]} {
+            set members [concat [lrange $members 0 end-2] [lindex $members end] [lindex $members end-1]]
+        }
+
+        # Scan input, gated so that the port reaches no register outside shift
+        set port_net [[$block findBTerm scan_in\[$chain\]] getNet]
+        set gate [new_cell AND2x2_ASAP7_75t_L scan_in_gate_$chain]
+        [$gate findITerm A] connect $port_net
+        [$gate findITerm B] connect $scan_en
+        set previous_net [new_net scan_in_gated_$chain]
+        [$gate findITerm Y] connect $previous_net
+        place_near $gate [list [[lindex $members 0] findITerm CLK]]
+
+        set previous_domain ""
+        set previous_clock "NULL"
+        set flops 0
+        foreach inst $members {
+            set clock_term [$inst findITerm CLK]
+            set domain [clock_source $clock_term]
+            if {$previous_domain ne "" && $domain ne $previous_domain} {
+                # Lock-up latch on the launching clock: it holds through the
+                # high phase, so the other domain's edge cannot race it.
+                set latch [new_cell DLLx1_ASAP7_75t_L scan_lockup_$chain]
+                [$latch findITerm D] connect $previous_net
+                [$latch findITerm CLK] connect $previous_clock
+                set previous_net [new_net scan_lockup_q_$chain]
+                [$latch findITerm Q] connect $previous_net
+                place_near $latch [list $clock_term]
+                incr latches
+            }
+            [$inst findITerm SI] connect $previous_net
+            set previous_net [[$inst findITerm QN] getNet]
+            set previous_domain $domain
+            set previous_clock [$clock_term getNet]
+            incr flops
+        }
+
+        # Scan output, held low outside shift
+        set port [$block findBTerm scan_out\[$chain\]]
+        set old_net [$port getNet]
+        set out_net [new_net scan_out_net_$chain]
+        $port connect $out_net
+        if {$old_net ne "NULL"} {
+            remove_dead_drivers $old_net
+        }
+        set gate [new_cell AND2x2_ASAP7_75t_L scan_out_gate_$chain]
+        [$gate findITerm A] connect $previous_net
+        [$gate findITerm B] connect $scan_en
+        [$gate findITerm Y] connect $out_net
+        place_near $gate [list [[lindex $members end] findITerm CLK]]
+
+        lappend lines [format "chain %d flops %d first %s last %s" $chain $flops \
+                           [plain_name [lindex $members 0]] [plain_name [lindex $members end]]]
+    }
+    puts "scan: $chain_count chains, $latches lock-up latches"
+
+    set file [open $report w]
+    puts $file [join $lines \n]
+    close $file
+}
+
+# Scan enable tree
+# The enable reaches every scan flop, clock gate and port gate. Buffers and
+# inverters that placement put on it are taken out first. Then the loads are binned by
+# place, each bin gets a leaf buffer, and the leaves are driven in groups of
+# 16 from a second level in the order of a serpentine, so that no net is
+# long or heavily loaded.
+proc flatten_buffers {net inverted} {
+    set loads {}
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} continue
+        set inst [$term getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|HB|INV)} $master kind]} {
+            set output [[$inst findITerm Y] getNet]
+            lappend loads {*}[flatten_buffers $output [expr {$kind eq "INV" ? !$inverted : $inverted}]]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+        } else {
+            lappend loads $term $inverted
+        }
+    }
+    return $loads
+}
+
+proc buffer_scan_enable {bin_size leaf_load} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm scan_en] getNet]
+
+    # Repair may have built the tree from inverters too. Pins that it gave
+    # the complement keep one inverter of their own.
+    set loads {}
+    set complement {}
+    foreach {term inverted} [flatten_buffers $net 0] {
+        if {$inverted} {
+            lappend complement $term
+        } else {
+            lappend loads $term
+        }
+    }
+    foreach term $loads {
+        $term connect $net
+    }
+    if {[llength $complement]} {
+        set inverter [new_cell INVx4_ASAP7_75t_L scan_en_inverter]
+        set inverted_net [new_net scan_en_inverted]
+        [$inverter findITerm A] connect $net
+        [$inverter findITerm Y] connect $inverted_net
+        foreach term $complement {
+            $term connect $inverted_net
+        }
+        place_near $inverter $complement
+    }
+
+    set bin [ord::microns_to_dbu $bin_size]
+    set bins [dict create]
+    foreach term $loads {
+        lassign [[$term getInst] getLocation] x y
+        dict lappend bins [list [expr {$y / $bin}] [expr {($y / $bin) % 2 ? -$x / $bin : $x / $bin}]] $term
+    }
+
+    set leaves {}
+    foreach key [lsort -integer -index 0 [lsort -integer -index 1 [dict keys $bins]]] {
+        set terms [dict get $bins $key]
+        for {set first 0} {$first < [llength $terms]} {incr first $leaf_load} {
+            set group [lrange $terms $first [expr {$first + $leaf_load - 1}]]
+            set index [llength $leaves]
+            set buffer [new_cell BUFx4_ASAP7_75t_L scan_en_leaf_$index]
+            set leaf_net [new_net scan_en_leaf_net_$index]
+            foreach term $group {
+                $term connect $leaf_net
+            }
+            [$buffer findITerm Y] connect $leaf_net
+            place_near $buffer $group
+            lappend leaves $buffer
+        }
+    }
+
+    set branches 0
+    for {set first 0} {$first < [llength $leaves]} {incr first 16} {
+        set group [lrange $leaves $first [expr {$first + 15}]]
+        set buffer [new_cell BUFx8_ASAP7_75t_L scan_en_branch_$branches]
+        set branch_net [new_net scan_en_branch_net_$branches]
+        foreach leaf $group {
+            [$leaf findITerm A] connect $branch_net
+        }
+        [$buffer findITerm Y] connect $branch_net
+        [$buffer findITerm A] connect $net
+        place_near $buffer [lmap leaf $group { $leaf findITerm Y }]
+        incr branches
+    }
+    puts "scan: scan_en drives $branches branches, [llength $leaves] leaf buffers and [llength $loads] pins"
+}
