@@ -54,9 +54,9 @@ if {$mode eq "shift"} {
 # Every macro input passes one AO22 whose A side is the functional request and
 # whose B side is the BIST command. Their selects come from the BIST
 # controller's func_select and bist_select registers, which are never high
-# together. Holding the select pins at the value of the mode leaves exactly one
-# input path timed into each macro pin, func for the datapath and bist for the
-# march. Shift and layout keep both.
+# together. In func the select pins are held at their functional value, which
+# leaves only the datapath's path timed into each macro pin; bist, shift and
+# layout keep both.
 set functional_select [get_pins */u_test_mux/*/A2]
 set test_select [get_pins */u_test_mux/*/B2]
 if {$mode eq "func"} {
@@ -65,10 +65,14 @@ if {$mode eq "func"} {
     # In func the BIST command side is shut off.
     set_case_analysis 0 $test_select
 } elseif {$mode eq "bist"} {
-    # During the march the functional side is shut off.
-    set_case_analysis 0 $functional_select
-    # During the march every multiplexer passes the BIST command.
-    set_case_analysis 1 $test_select
+    # bist leaves both inputs of every test multiplexer timed, the march as
+    # well as the functional requests, and times the selects themselves.
+    # The BIST controller changes a select only with every macro enable held
+    # low for 8 cycles before and after (each slice asserts this on every
+    # cycle), so a select has 8 cycles to settle at all 1,800 multiplexers.
+    set_multicycle_path -setup 8 -from [get_cells {u_bist/func_select* u_bist/bist_select*}]
+    # Hold stays at the launching edge, as for a one-cycle path.
+    set_multicycle_path -hold 7 -from [get_cells {u_bist/func_select* u_bist/bist_select*}]
 }
 
 # Port loads and drivers

@@ -1,0 +1,166 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it. A second
+set of cases was found later by reading the plan and the requirements. Each
+row gives the failing case, its severity, the fix or the reason for none, and
+the test or run that covers it. Runs are the testbench's ``+test=`` runs;
+checks are the project's scripts and the sign-off command's items.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Line 100 in, dy = +1: the level-2 window's bottom warped sample needs
+       pyramid row 96, which needs line 102, so its slot still holds the row
+       from 32 lines earlier. Level 2 was only right for dy up to 0 to +4
+       depending on n mod 4, level 1 up to +6.
+     - high
+     - The level-1 and level-2 windows are placed against the newest row built
+       at their level (:doc:`estimator`, Windows), so every row read at any
+       displacement in range exists. The model asserts it on every read.
+     - run ``limits``: dy = +7, +1 and -7 on all four phases of n mod 4, and
+       the dx limits, against the model
+   * - R2
+     - 13 columns of 16.72 um with seven pin channels and the 14 um rule need
+       315 to 385 um against a 304 um core, and 12 um channels are too short
+       for taps.
+     - high
+     - 15 um channels, neighbouring seams back to back, the pyramid banks in a
+       row under the engine; the band takes 242 um.
+     - the floorplan check in CI (macro positions, orientations, channel
+       widths, rows beside macros) and ``signoff run --early`` with its tap
+       rule on the placed design
+   * - R3
+     - With 300 ps of insertion a register-driven ``rx_ready`` arrives at
+       385 ps against 320 ps.
+     - rejected
+     - Port budgets count from the mean clock arrival at the registers, so the
+       insertion cancels; about 150 to 200 ps of the 350 ps remain in use.
+     - sign-off port budget items in ``func`` and ``bist`` at SS and FF, from
+       the first routed run
+   * - R4
+     - The ISP holds ready low 20 cycles mid-strip and a two-entry skid buffer
+       drops beats; a 2,500-cycle stall lets line n+1 overwrite a slot still in
+       use.
+     - high
+     - An output FIFO for a whole strip and its record; a seam starts only
+       with room; dy limited to -7..+7; ``rx_ready`` falls at a strip's first
+       beat while that seam's previous line is unfinished.
+     - run ``stalls`` (20 cycles mid-strip, record link alone, both links
+       longer than a line), every beat and record against the model
+   * - R5
+     - A core reset of 2 ns between two ``pclk`` edges is missed and the core
+       ignores the open request, so ``pready`` never rises; a reset between
+       acknowledge and sampling returns cleared data.
+     - high
+     - Shortest reset pulse specified; in-reset flag stretched to 16 cycles; a
+       surviving request gets an error acknowledge; read-data and error
+       registers without reset; a new request only with the acknowledge low
+       and the flag clear.
+     - runs ``core_reset`` (shortest reset during an open read and an open
+       write, long reset under traffic, access in the first cycle after) and
+       ``apb_reset``
+   * - R6
+     - BIST started at cycle 9,900 of a line: the next line's strips are
+       accepted into deselected macros and the engine estimates against March
+       patterns.
+     - medium
+     - While BIST runs the datapath is held as in reset and the fill count
+       clears, so the refill follows the first-lines rule.
+     - run ``bist_traffic``
+   * - R7
+     - After a core reset the slot pointers restart over the old image, and
+       the windows mix old and new lines.
+     - medium
+     - A fill count; no estimate or gain update uses a line from before the
+       last reset or BIST run; seams start from their registers.
+     - run ``core_reset`` (records after the reset against a fresh model of a
+       different scene); the four-state reset simulation
+   * - R8
+     - With lines offered every 10,000 cycles the line-time figure passes
+       whatever the engine needs.
+     - medium
+     - Lines offered back to back, the block's ``rx_ready`` paces them, and
+       ``line_cycles`` is the steady-state time between accepted line starts.
+     - run ``workload`` and its ``FIGURE line_cycles``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The ISP stalls records but keeps taking strips. With one record buffer
+       and a start condition on the strip FIFO alone, seam 1's record
+       overwrites seam 0's about 1,500 cycles later.
+     - high
+     - A seam starts only when the output FIFO and the record buffer are both
+       empty (:doc:`interface`, Outputs).
+     - run ``stalls``, record link held low over several seams while the strip
+       link runs
+   * - S2
+     - A core reset while the receiver is at beat 8 of seam 2 right: after the
+       reset, strips filed by ``rx_seam`` pair line L+1 of seams 0 to 2 with
+       line L of seams 3 and 4 for ever, or the stage waits for seam 0 and the
+       link hangs.
+     - high
+     - After a core reset, and after an order error, the receiver accepts and
+       discards beats up to the last beat of seam 4 right, then starts at seam
+       0 left of a new line.
+     - runs ``core_reset`` (reset mid-strip, the stream continued beat-exact)
+       and ``order_error``
+   * - S3
+     - Estimation started after 31 lines, but the level-2 rows then read reach
+       back to lines before the reset.
+     - high
+     - The oldest line under any row read for line n is n - 43, so estimation
+       starts when 44 lines are in (:doc:`estimator`, Windows).
+     - run ``core_reset``: traffic, reset, then a scene with other content,
+       every record against the model of that scene alone
+   * - S4
+     - BIST started while a blended beat waits on the ISP and eight beats of a
+       receiver strip are in: the ISP valid is withdrawn, and the march
+       destroys accepted pixels that are then counted as a line.
+     - high
+     - On a BIST start the receiver stops at the end of the line, every
+       accepted line is finished and both ISP links drain before the macros
+       switch to BIST.
+     - run ``bist_traffic``
+   * - S5
+     - The core raises the acknowledge for a read, a four-cycle core reset
+       follows, and the core answers the still-open request with an error
+       while the APB side is sampling the first answer.
+     - medium
+     - The core answers a request found high after its reset only once the
+       16-cycle stretch has ended, by which time an acknowledge already on its
+       way has been taken.
+     - run ``core_reset``, shortest reset during an open read
+   * - S6
+     - The test multiplexer select is set by case analysis in every mode, so
+       its path is never timed, and a late select at one macro turns a good
+       macro into a failure.
+     - medium
+     - The controller holds every macro enable inactive for 8 cycles before
+       and after each switch of the selects. The ``bist`` mode drops the case
+       analysis on the selects and times them as an 8-cycle path.
+     - an assertion in every slice that no macro is enabled within 8 cycles
+       of a select change (seen to fire with a 3-cycle window); runs ``bist``
+       and ``bist_traffic``; sign-off timing of the ``bist`` mode

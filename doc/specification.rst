@@ -1,0 +1,236 @@
+Seam aligner specification
+==========================
+
+The seam aligner stitches the five seams of a six-segment line-scan sensor.
+The segments have 4,096 pixels each and their ends overlap by 64 pixels. For
+every seam and every line the block estimates where the right-hand segment's
+overlap strip lies against the left-hand one, tracks the right segment's gain
+and offset, and returns a feathered blend of the two strips with a 64-bit
+record of the estimate. It is one flat ASAP7 block, ``seam_aligner``, clocked
+at 1.0 GHz, with one estimation engine shared by the five seams and four SRAM
+macros per seam.
+
+The ports, registers and everything visible at them are specified in
+:doc:`interface`, the estimator's arithmetic in :doc:`estimator`, and the RTL
+units and their signals in :doc:`units`. This chapter gives the architecture,
+the budgets and the physical plan.
+
+Data flow
+---------
+
+The receiver delivers each line as ten strips in seam order, left before
+right. A strip is the 64 overlap pixels of one segment, sent as 16 beats of
+four 12-bit pixels. The left strip of a seam is its reference and the right
+strip is the one we warp.
+
+Each strip is written into its seam's macros as it arrives, and the row filter
+writes the first pass of the level-1 filter alongside. When the whole line is
+in, the builder completes pyramid levels 1 and 2 seam by seam, and the engine
+follows it one seam behind. For each seam it runs Lucas-Kanade at level 2, 1
+and 0, three iterations each, starting from the seam's final displacement of
+the previous line. It then warps the window's centre line at the final
+displacement, and the blend unit corrects its gain and offset, blends it with
+the reference line and sends it to the ISP, followed by the seam's record.
+
+The window is 64 x 16 pixels at level 0, 32 x 8 at level 1 and 16 x 4 at
+level 2. With line ``n`` just in, the level-0 reference window covers lines
+``n - 23`` to ``n - 8``. The line-direction displacement is limited to -7 to +7
+lines, so the warped window needs lines ``n - 30`` to ``n``, and the next line
+can be written into the slot of line ``n - 31`` while line ``n`` is estimated.
+The row displacement is limited to -16 to +15 pixels, and warped pixels that
+fall outside the strip are left out of the sums.
+
+A pyramid row can only be built once the lines under its 5-tap filter have
+arrived, so the level-1 and level-2 windows are placed against the newest row
+built at their level. That puts them about 2 and 6 to 9 lines earlier than the
+level-0 window, and their oldest rows reach back to line ``n - 43``. A fill
+count of the lines since the last reset or BIST run therefore holds back every
+estimate until 44 lines are in: lines 0 to 42 only fill the memories, and from
+line 43 on every line is estimated and sent. The output trails the input by 16
+lines, because the blended line is the window's centre line.
+
+Units
+-----
+
+================================  ==============================================================
+unit                              job
+================================  ==============================================================
+receiver stage                    input registers at the west pins, strip order check, line commit, writes into the seam memories
+seam memory slice (x5)            the four macros of one seam behind their wrappers, the test multiplexer on each macro input, request and read-data registers, the seam's BIST comparators
+pyramid row filter and builder    separable 5-tap binomial filter with 2:1 decimation, level 0 to 1 and 1 to 2, on 8-bit luminance
+engine                            sequencer, read addresses, bilinear warp per lane, reference gradients, five products, weighted window sums, 2x2 solver in block floating point
+gain and blend                    gain-offset tracker per seam, the feathered blend, the output FIFO for one whole strip and the record buffer
+APB bridge and core registers     APB slave on ``pclk``, request and acknowledge into the core domain, the core register file
+BIST controller                   one March C- controller for all 20 macros, per-macro fail flags
+================================  ==============================================================
+
+The lane count is the top's parameter ``LANES``. It sets how many window
+pixels the engine processes per cycle. The warp bank word holds four pixels,
+which caps it at 4. ``LANES`` is the value nearest 51,000 placed cells among
+those whose measured line time stays at or below 9,500 cycles.
+
+Memories
+--------
+
+==========================  ==========  ===============================================================
+macro                       per seam    contents
+==========================  ==========  ===============================================================
+``fakeram_256x128``         1           reference bank: 32 lines of the left strip, 8 pixels a word in 16-bit containers
+``fakeram_256x64``          2           even and odd warp banks: the even and odd lines of the right strip, 4 pixels a word
+``fakeram_256x64``          1           pyramid bank: levels 1 and 2 of both strips at 8 bits, and the builder's row partials
+==========================  ==========  ===============================================================
+
+The word layouts and addresses are in :doc:`units`. All macros are single
+port with no write mask. The schedule keeps writes and reads of one seam apart
+in time, so no port arbitration beyond a fixed priority is needed (see
+:doc:`interface`, Memory sharing). The kit's simulation model of these macros
+ORs a write into the old word, so the project keeps its own models of both in
+``tb/sram/`` and names them in the sign-off configuration.
+
+Cycle budget
+------------
+
+At level 0 an iteration streams 16 window rows. Each row reads 17 words of the
+warp banks (64 pixels plus one for the interpolation, four to a word), and the
+reference row in parallel, so an iteration takes 16 x 17 = 272 cycles. Levels 1
+and 2 are bound by the single pyramid bank. Each window row reads one new
+reference row and one new warp row while two reference rows and one warp row
+stay in row buffers: 8 x (4 + 5) + 13 = 85 reads at level 1 and
+4 x (2 + 3) + 7 = 27 at level 2.
+
+The iteration loop runs from the last window pixel leaving the macro, through
+interpolation, correction, products, window sum and solver, to the first read
+at the new displacement. Its turnaround is held to 40 cycles by an assertion on
+every iteration. The plan for it:
+
+===================================================  =======
+step                                                 cycles
+===================================================  =======
+read data register at the slice, transport           2
+word alignment, bilinear interpolation               3
+gain and offset correction, temporal difference      1
+five products, window weight, lane sum, accumulate   5
+solver                                               10
+next address, transport, request register            3
+total                                                24
+===================================================  =======
+
+A seam then costs 3 x (272 + 85 + 27) + 9 x 40 + about 40 for the blended line,
+which is 1,552 cycles, and five seams about 7,760. The wait for the last strip
+of the next line and the builder's first seam add about 150 cycles per line.
+Against the 10,000 cycles of a line at the 100 kHz maximum line rate, the
+target is 9,500, which leaves 5% for the clock's tolerance. The testbench
+measures the real figure with lines offered back to back.
+
+BIST takes 10 operations per word over 256 words, one read or write per cycle,
+which is 2,560 cycles plus the switch-over gaps of 8 cycles, well inside the
+20,000 cycles allowed.
+
+Clocks, resets and modes
+------------------------
+
+========  ========  ==========  =============================================
+clock     port      frequency   notes
+========  ========  ==========  =============================================
+``clk``   ``clk``   1.0 GHz     core, receiver and ISP links, BIST
+``pclk``  ``pclk``  200 MHz     APB and the BIST pins, asynchronous to ``clk``
+shift     both      100 MHz     both driven by the tester in scan shift
+========  ========  ==========  =============================================
+
+Every register has a synchronous reset or none. ASAP7's scan flops have no
+asynchronous reset, so each domain's reset pin is sampled by a two-flop
+synchronizer in its own domain. The reset rules of each domain, and what a
+reset of one domain alone does, are in :doc:`interface`.
+
+The crossings between the domains are:
+
+* the APB request and acknowledge, as levels through two-flop synchronizers,
+  with address, write data and read data held stable while a request is open,
+* the BIST request and acknowledge likewise, with the BIST result held while
+  the acknowledge is high,
+* the core's in-reset flag into ``pclk`` through a synchronizer.
+
+The sign-off modes are ``func``, ``shift`` and ``bist``. In ``func`` and
+``bist``, ``test_mode`` and ``scan_en`` are 0 by case analysis. In ``shift``
+both are 1 and both clocks are 10 ns. ``func`` times the functional paths into
+the macros and ``bist`` the BIST paths, by case analysis on the test
+multiplexers' selects, which the SDC explains.
+
+Test
+----
+
+Full scan in eight chains balanced within 5%, stitched by location after the
+first global placement, with a lock-up latch where a chain passes between
+``pclk`` and ``clk`` registers and no chain ending on a synchronizer's first
+stage. Register banks with an enable are clocked through the clock-gate
+wrapper, whose test enable is ``scan_en``.
+
+The BIST controller runs March C- on all 20 macros in parallel with a
+comparator and sticky fail flag per macro. Its commands reach each slice
+through one pipeline register. Each macro input sees exactly one gate of test
+logic, the test multiplexer (an AO22, since the kit has no 2:1 multiplexer),
+instantiated in the macro wrapper so that the check on the routed netlist can
+find it.
+
+Floorplan
+---------
+
+The outline is about 2:1. Utilization means the area of standard cells, taps
+and macros over the core area. Until RTL freeze the core is provisional, about
+304 x 152 um, from about 7,000 um2 of cells and 17,550 um2 of macros at 53%.
+The outline is then fixed from the measured area.
+
+Macros keep their R0 or MY orientation, so their M4 pins stay on a vertical
+edge and escape horizontally. The reference and warp banks stand in one band
+along the north edge, 84 um deep. Each seam is a pair of columns facing each
+other across a 15 um channel, its reference bank on the west side (MY, pins
+east) and its stacked even and odd warp banks on the east side (R0, pins west).
+Neighbouring seams' columns stand back to back and abut. Ten columns of
+16.72 um and five channels of 15 um take 5 x (2 x 16.72 + 15) = 242 um, which
+leaves room at both ends of the band. A channel holds its slice's test
+multiplexers, request and read registers and comparators. Any row beside a
+macro is at least 14 um long, because shorter rows get no taps.
+
+The five pyramid banks stand apart from the band, as a row hanging from the
+south edge under the engine, in pairs facing each other across 15 um channels.
+The engine reads them at levels 1 and 2 and the builder writes them, so they
+sit where those paths are shortest.
+
+The logic runs west to east with the data. The receiver stage sits at the west
+edge below the first reference bank, whose pins face east, so the first stage
+and that bank's test multiplexers do not compete for room. The engine is in
+the middle, between the band and the pyramid row. Gain, blend and the output
+FIFO are at the east edge, and the APB bridge, registers and BIST controller on
+the south edge beside the pyramid row and their pins. The receiver pins sit on
+the west edge, the ISP pins on the east edge, and the rest on the south edge.
+
+The power grid uses M1 rails, M5 and M6 straps, and M8 and M9 for the mesh,
+with M5 straps across each macro to join its M4 rails. Signals use M1 to M7.
+The static IR drop is judged with 4 mW per 256 x 128 and 2.5 mW per 256 x 64
+macro, and source points at the chip's bumps, modelled as 16 um pads on a
+50 um pitch per rail. Clock trees are built with a bounded skew, and the
+macros' clock pins hang on their own branch about 60 ps ahead of the
+registers, to spare hold buffers on the 1,800 macro inputs and give the read
+path its time. LVT is the default. SLVT is used only where a path needs it and
+stays under 25% of cells, counted by a project script.
+
+Budgets
+-------
+
+=================  ================================================================
+item               plan
+=================  ================================================================
+placed cells       about 51,000 (engine about 30,000, slices 9,000, the rest 12,000)
+registers          about 10,000, so about 1,250 per scan chain
+macros             20, 17,550 um2
+power              about 60 mW in macros and 40 mW in logic at 1 GHz (estimate)
+IR drop            3% per rail
+clock              skew at the port registers within 30 ps of the mean, insertion about 300 ps at SS
+=================  ================================================================
+
+Port budgets count from the mean clock arrival at the registers, so the clock
+tree's insertion does not come out of them. For the receiver link, 650 ps of
+the 1,000 ps period are outside the block, which leaves 350 ps for the input
+register's setup and the pin wire, and for the output ``rx_ready`` its
+clock-to-output, skew from the mean and wire. The top must balance the
+insertion given in :doc:`integration`.
