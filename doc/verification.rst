@@ -35,8 +35,16 @@ plusarg                    meaning
 ``+cases=DIR``             folder of the scenes, ``tests/cases`` if not given
 ``+scene=NAME``            the first scene of a traffic run, in place of its default
 ``+seed=N``                seed of the random ready and gap pattern of run ``edge``
-``+sram_fault=PATH``       read data bit 5 stuck at 1 in the SRAM model at ``PATH``
+``+sram_fault=LIST``       stuck read data bits in the SRAM models, see below
 =========================  =================================================================
+
+``LIST`` holds one or more entries separated by commas, each written
+``PATH[:BIT[:VALUE]]``. Every SRAM model whose instance name ends with
+``PATH`` reads data bit ``BIT`` (5 if not given) as ``VALUE`` (1 if not
+given). Names are compared with ``/`` taken as ``.`` and without backslashes
+and spaces, so that netlist names match too. For example,
+``+sram_fault=u_pyr.u_macro:63:0`` holds bit 63 of all five pyramid banks at 0.
+Run ``bist_fault`` works out the fail flags it expects from the same list.
 
 The scenes and the file formats are described in the reference model's README
 (Case files, Scenes). A scene whose files are missing, short or out of strip
@@ -77,6 +85,9 @@ edge that samples it.
 * ``rx_ready``, ``isp_strip_valid`` and ``isp_record_valid`` are low from the
   fourth ``clk`` edge that samples ``rst_n`` low until the third edge after it
   rises. This allows for the two synchronizer flops and the output register.
+  With ``test_mode = 1`` the synchronizer is bypassed, and the outputs must be
+  low from the second edge that samples ``rst_n`` low until the first edge
+  after it rises.
 * From the first reset on, ``rx_ready``, both ISP valids, ``pready``,
   ``bist_done`` and ``bist_fail`` are never unknown. ``pslverr`` and the read
   data are never unknown when an access completes.
@@ -107,9 +118,13 @@ The last column names the sections of :doc:`interface` and the rows of
      - INIT written from the scene and read back, lines back to back, ISP
        always ready. Every output is compared with the model. The longest
        interval between the accepted first beats of consecutive lines from
-       line 44 on is printed as ``FIGURE line_cycles`` and must be at most
-       9,500 ``clk`` cycles. At the end ``DISPLACEMENT`` equals the last record
-       of each seam and ``STATUS`` counts 49 lines with ``filled`` set.
+       line 44 on is printed as ``FIGURE line_cycles``. It must be at most
+       9,500 ``clk`` cycles, the line budget, and also at most 7,910 cycles,
+       the cycle plan of the specification (five seams of 1,552 cycles and
+       150 for the line). The second bound fails an engine that repeats
+       reads, which costs time but leaves every output correct. At the end
+       ``DISPLACEMENT`` equals the last record of each seam and ``STATUS``
+       counts 49 lines with ``filled`` set.
      - Line budget, Outputs, Registers; R8
    * - ``bist``
      - A run from idle started by ``BIST_CONTROL``, with ``BIST_STATUS.busy``,
@@ -123,8 +138,11 @@ The last column names the sections of :doc:`interface` and the rows of
        every fail flag set), each followed by a clean run.
      - Memory BIST, APB reset alone, Core reset alone, Requests that meet; R6
    * - ``bist_fault``
-     - With ``+sram_fault=g_seam[2].u_slice.u_odd.u_macro`` exactly ``bist_fail`` bit
-       10 is set, with ``any_fail``, on the register and the pins.
+     - With ``+sram_fault=g_seam[2].u_slice.u_odd.u_macro,g_seam[1].u_slice.u_even.u_macro:5:0``
+       bit 5 of seam 2's odd bank is stuck at 1 and bit 5 of seam 1's even
+       bank at 0, so the first fails the all-zero reads and the second the
+       all-one reads. Exactly ``bist_fail`` bits 10 and 5 are set, with
+       ``any_fail``, on the register and the pins.
      - Memory BIST (fail flag table)
    * - ``limits``
      - The limits scene (dy of +7, +1 and -7 on all four phases of ``n mod 4``,
@@ -183,8 +201,21 @@ The last column names the sections of :doc:`interface` and the rows of
        displacement clamped. Writes to read-only registers ignored, write-only
        registers, ten unmapped addresses with ``pslverr`` and no effect. An APB
        reset keeps the core registers, and a core reset clears them and
-       refuses core accesses while it lasts.
-     - Registers, APB during a core reset
+       refuses core accesses while it lasts. Then ``test_mode`` is set to 1
+       with both resets held, as a tester does. Registers and a BIST run work
+       with the resets taken from the pins, ``bist_done`` is low one ``pclk``
+       edge after ``presetn`` falls, and ``rx_ready`` one ``clk`` edge after
+       ``rst_n`` falls.
+     - Registers, APB during a core reset, Resets
+   * - ``faint``
+     - The faint scene against the model. Each seam has one edge across the
+       line direction over texture of about 2 grey levels in 8 bits, and
+       ``INIT`` two lines off in ``dy``. ``Sxx`` is large and ``Syy`` small, so
+       ``c`` is normalized to between 287 and 761, and its low bits move the
+       determinant by 1 to 3 percent. The alpha term damps ``dy``, whose step
+       in the last level-0 iteration is still over 10 (in 1/256 line) for
+       most records, so such an error reaches the record.
+     - Estimator solver
 
 What the testbench cannot see
 -----------------------------
@@ -194,3 +225,23 @@ select never meets an access, cannot be observed at the ports. The slices
 assert the first on every cycle in every run. For the second, all the bench
 can check from outside is that every macro passes BIST and that the traffic
 before and after a run is correct.
+
+Some parts of the design have no effect at the ports, so a change to them
+passes every run. The sign-off mutation check can draw such changes:
+
+* The clock gates of the slices' write data registers save power only. A data
+  register feeds its macro only on a write, and it is loaded on the edge that
+  registers that write whether its gate opens on other cycles or not.
+* The first stages of a blend pass (the engine's blend beat and the blend
+  unit's input, lane and product registers) are part of the blend unit's busy
+  term, but its readers never depend on them. The sequencer reads
+  ``output_room`` only before it starts a seam, ignores it for 8 cycles after
+  a blend pass and sees it through two registers, so the pass has left the
+  pipeline by then. The BIST controller reads ``output_empty`` only with the
+  engine idle, four cycles after the last blend beat. The beats of a pass come
+  back to back, so at that point the beat before the last one still holds the
+  later stages busy.
+* The engine's reference row buffers are 64 pixels long, and at levels 1 and
+  2 only the first 32 and 16 are read. The pixels beyond are stale and never
+  reach the head, and every level 0 starts with a prime pass that reloads the
+  whole buffer.

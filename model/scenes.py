@@ -225,7 +225,28 @@ def second():
     return Scene('second', lines, 4, seams, noise=3.0)
 
 
-SCENES = {'workload': workload, 'limits': limits, 'edge': edge, 'second': second}
+def faint():
+    lines = 46
+
+    # an edge across the line direction over faint texture: Sxx is large and
+    # Syy small, so C = Syy + ALPHA is normalized to a few hundred, and the
+    # alpha term damps dy, whose steps stay large up to the last iteration
+    def texture(seed, position):
+        edge = EdgeTexture(False, position, 900.0, 2600.0, 2.0)
+        field = waves(seed, lines, mean=0.0, contrast=30.0, shortest=6.0, longest=60.0, count=16, edges=0)
+        return lambda u, v: edge(u, v) + field(u, v)
+
+    seams = [
+        Seam(texture(501, 20.0), 2.0, 1.0, init_error=(0.5, 2.0)),
+        Seam(texture(502, 30.0), -3.0, -1.5, init_error=(-0.5, -2.0)),
+        Seam(texture(503, 40.0), 5.0, 2.0, init_error=(0.3, 2.0)),
+        Seam(texture(504, 25.0), -1.0, 0.5, init_error=(-0.3, -2.0)),
+        Seam(texture(505, 35.0), 0.5, -2.5, init_error=(0.4, 2.0)),
+    ]
+    return Scene('faint', lines, 5, seams, noise=2.0)
+
+
+SCENES = {'workload': workload, 'limits': limits, 'edge': edge, 'second': second, 'faint': faint}
 
 
 def make(name):

@@ -7,6 +7,7 @@ module seam_aligner_tb;
     localparam int LINE_BEATS      = 160;
     localparam int FIRST_ESTIMATED = 43;
     localparam int LINE_BUDGET     = 9500;
+    localparam int LINE_PLAN       = 7910;
     localparam int BIST_BUDGET     = 20000;
     localparam int MARCH_CYCLES    = 2560;
     localparam int SCENE_BEATS     = 8192;
@@ -453,7 +454,11 @@ module seam_aligner_tb;
             reset_low_run++;
             reset_since_rise = 0;
         end
-        core_quiet = reset_low_run >= 4 || (reset_low_run == 0 && reset_since_rise <= 3 && reset_last_pulse >= 4);
+        // In test mode the internal reset follows the pin, so the outputs fall one edge after it.
+        if (test_mode === 1'b1)
+            core_quiet = reset_low_run >= 2 || (reset_low_run == 0 && reset_since_rise <= 1 && reset_last_pulse >= 2);
+        else
+            core_quiet = reset_low_run >= 4 || (reset_low_run == 0 && reset_since_rise <= 3 && reset_last_pulse >= 4);
         reset_exempt = reset_low_run > 0 || reset_since_rise <= 3;
 
         if (reset_low_run == 4) begin
@@ -909,6 +914,10 @@ module seam_aligner_tb;
             $display("FIGURE line_cycles %0d", longest);
             if (longest > LINE_BUDGET)
                 fail($sformatf("line_cycles %0d is over the line budget of %0d", longest, LINE_BUDGET));
+            // A slower line means that an engine pass makes reads the plan does not count,
+            // even when every output matches.
+            if (longest > LINE_PLAN)
+                fail($sformatf("line_cycles %0d is over the cycle plan of %0d", longest, LINE_PLAN));
         end
 
         check_final_state(0, 1'b0);
@@ -1000,29 +1009,76 @@ module seam_aligner_tb;
         check_bist_result(BIST_DONE, 20'h0);
     endtask
 
+    // Same rule as the SRAM models: PATH must end the macro's name, with '/' taken as '.'
+    function automatic bit names_macro(input string name, input string path);
+        int name_index;
+        int path_index;
+        name_index = name.len() - 1;
+        path_index = path.len() - 1;
+        if (path_index < 0)
+            return 1'b0;
+        while (path_index >= 0) begin
+            byte expected;
+            if (path[path_index] == "\\" || path[path_index] == " ") begin
+                path_index--;
+                continue;
+            end
+            expected = path[path_index] == "/" ? "." : path[path_index];
+            if (name_index < 0 || name[name_index] != expected)
+                return 1'b0;
+            name_index--;
+            path_index--;
+        end
+        return 1'b1;
+    endfunction
+
     task automatic bist_fault_run();
-        string fault;
+        string faults;
         string banks [0:3];
-        int fault_bit = -1;
+        logic [19:0] expected = '0;
+        int start = 0;
 
         banks[0] = "u_ref";
         banks[1] = "u_even";
         banks[2] = "u_odd";
         banks[3] = "u_pyr";
-        if (!$value$plusargs("sram_fault=%s", fault))
-            fail("bist_fault needs +sram_fault=INSTANCE");
-        for (int s = 0; s < 5; s++)
-            for (int k = 0; k < 4; k++)
-                if (fault == $sformatf("g_seam[%0d].u_slice.%s.u_macro", s, banks[k])
-                        || fault == $sformatf("g_seam[%0d].u_slice/%s/u_macro", s, banks[k]))
-                    fault_bit = 4 * s + k;
-        if (fault_bit < 0)
-            fail($sformatf("+sram_fault=%s names no macro", fault));
+        if (!$value$plusargs("sram_fault=%s", faults))
+            fail("bist_fault needs +sram_fault=PATH[:BIT[:VALUE]][,...]");
+
+        // Each entry must name at least one macro
+        for (int index = 0; index <= faults.len(); index++) begin
+            if (index == faults.len() || faults[index] == ",") begin
+                string entry;
+                string path;
+                int fault_bit;
+                int colon;
+                logic [19:0] named;
+                entry = faults.substr(start, index - 1);
+                start = index + 1;
+                colon = entry.len();
+                for (int position = entry.len() - 1; position >= 0; position--)
+                    if (entry[position] == ":")
+                        colon = position;
+                path = entry.substr(0, colon - 1);
+                fault_bit = colon + 1 < entry.len() ? entry.substr(colon + 1, entry.len() - 1).atoi() : 5;
+                named = '0;
+                for (int s = 0; s < 5; s++)
+                    for (int k = 0; k < 4; k++)
+                        if (names_macro($sformatf("seam_aligner_tb.dut.g_seam[%0d].u_slice.%s.u_macro", s, banks[k]), path)) begin
+                            if (fault_bit >= (k == 0 ? 128 : 64))
+                                fail($sformatf("+sram_fault entry %s: bit %0d is outside %s", entry, fault_bit, banks[k]));
+                            named[4*s + k] = 1'b1;
+                        end
+                if (named == '0)
+                    fail($sformatf("+sram_fault entry %s names no macro", entry));
+                expected |= named;
+            end
+        end
 
         start_bist_register();
         wait_bist_done();
         check_bist_duration("BIST_CONTROL");
-        check_bist_result(BIST_DONE | BIST_ANY_FAIL, 20'(1) << fault_bit);
+        check_bist_result(BIST_DONE | BIST_ANY_FAIL, expected);
     endtask
 
     task automatic stalls_run();
@@ -1399,6 +1455,63 @@ module seam_aligner_tb;
         expect_error(1'b1, init_displacement_addr(4), 1'b1);
         wait_core_registers();
         check_reset_registers();
+
+        test_mode_resets();
+    endtask
+
+    // test_mode changes only while both resets are held, as on a tester.
+    task automatic test_mode_resets();
+        logic [31:0] written;
+
+        @(negedge pclk);
+        presetn = 1'b0;
+        @(negedge clk);
+        rst_n = 1'b0;
+        repeat (8) @(negedge pclk);
+        test_mode = 1'b1;
+        repeat (8) @(negedge pclk);
+        presetn = 1'b1;
+        @(negedge clk);
+        rst_n = 1'b1;
+        wait_apb_reset_end();
+        wait_core_registers();
+
+        // Registers and BIST with the resets taken from the pins
+        expect_register(ADDR_ID, ID_VALUE, '1);
+        check_bist_result(32'h0, 20'h0);
+        written = 32'h0312_0A50;
+        write_register(init_displacement_addr(2), written);
+        expect_register(init_displacement_addr(2), written, '1);
+        start_bist_register();
+        wait_bist_done();
+        check_bist_duration("BIST_CONTROL in test mode");
+        check_bist_result(BIST_DONE, 20'h0);
+
+        // APB reset, seen on bist_done one pclk edge after presetn falls
+        @(negedge pclk);
+        presetn = 1'b0;
+        @(negedge pclk);
+        if (bist_done !== 1'b0)
+            fail("bist_done still high one pclk edge into an APB reset in test mode");
+        repeat (3) @(negedge pclk);
+        presetn = 1'b1;
+        wait_apb_reset_end();
+        check_bist_result(32'h0, 20'h0);
+        expect_register(init_displacement_addr(2), written, '1);
+
+        // Core reset, seen on rx_ready one clk edge after rst_n falls
+        repeat (20) @(posedge clk);
+        if (rx_ready !== 1'b1)
+            fail("rx_ready low with the core idle in test mode");
+        @(negedge clk);
+        rst_n = 1'b0;
+        @(negedge clk);
+        if (rx_ready !== 1'b0)
+            fail("rx_ready still high one clk edge into a core reset in test mode");
+        repeat (3) @(negedge clk);
+        rst_n = 1'b1;
+        wait_core_registers();
+        check_reset_registers();
     endtask
 
     // Test selection
@@ -1437,6 +1550,8 @@ module seam_aligner_tb;
             order_error_run();
         else if (test_name == "registers")
             registers_run();
+        else if (test_name == "faint")
+            traffic_run("faint", 1'b0);
         else
             fail($sformatf("unknown +test=%s", test_name));
 

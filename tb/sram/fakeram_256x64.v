@@ -22,11 +22,13 @@ module fakeram_256x64 (
     reg [BITS-1:0] mem [0:WORD_DEPTH-1];
 
     // fault injection
-    // With +sram_fault=PATH, the instance whose name ends with PATH reads data
-    // bit 5 as 1. Names are compared without backslashes and spaces and with
-    // '/' taken as '.', so that flattened netlist names match too.
-    reg    stuck_bit5;
-    string fault_path;
+    // +sram_fault=ENTRY[,ENTRY...] with ENTRY = PATH[:BIT[:VALUE]] makes every
+    // instance whose name ends with PATH read data bit BIT (5 if not given) as
+    // VALUE (1 if not given). Names are compared without backslashes and spaces
+    // and with '/' taken as '.', so that flattened netlist names match too.
+    reg [BITS-1:0] stuck_mask;
+    reg [BITS-1:0] stuck_value;
+    string fault_list;
     string instance_path;
 
     function automatic bit is_skipped(input byte character);
@@ -59,17 +61,47 @@ module fakeram_256x64 (
         ends_with = matched;
     endfunction
 
+    task automatic apply_fault(input string entry);
+        string fields [0:2];
+        int    count;
+        int    start;
+        int    fault_bit;
+        int    fault_value;
+        count = 0;
+        start = 0;
+        for (int index = 0; index <= entry.len(); index = index + 1) begin
+            if ((index == entry.len() || entry[index] == ":") && count < 3) begin
+                fields[count] = entry.substr(start, index - 1);
+                count = count + 1;
+                start = index + 1;
+            end
+        end
+        fault_bit   = (count > 1) ? fields[1].atoi() : 5;
+        fault_value = (count > 2) ? fields[2].atoi() : 1;
+        if (fields[0].len() > 0 && fault_bit >= 0 && fault_bit < BITS && ends_with(instance_path, fields[0])) begin
+            stuck_mask[fault_bit]  = 1'b1;
+            stuck_value[fault_bit] = fault_value != 0;
+        end
+    endtask
+
     initial begin
-        stuck_bit5    = 1'b0;
+        stuck_mask    = {BITS{1'b0}};
+        stuck_value   = {BITS{1'b0}};
         instance_path = $sformatf("%m");
-        if ($value$plusargs("sram_fault=%s", fault_path) && fault_path.len() > 0) begin
-            stuck_bit5 = ends_with(instance_path, fault_path);
+        if ($value$plusargs("sram_fault=%s", fault_list)) begin
+            int start;
+            start = 0;
+            for (int index = 0; index <= fault_list.len(); index = index + 1) begin
+                if (index == fault_list.len() || fault_list[index] == ",") begin
+                    if (index > start)
+                        apply_fault(fault_list.substr(start, index - 1));
+                    start = index + 1;
+                end
+            end
         end
     end
 
     // access
-    wire [BITS-1:0] fault_mask = {{(BITS - 6){1'b0}}, stuck_bit5, 5'b00000};
-
     integer word;
 
     always @(posedge clk) begin
@@ -83,7 +115,7 @@ module fakeram_256x64 (
                 if (we_in) begin
                     mem[addr_in] <= wd_in;
                 end
-                rd_out <= mem[addr_in] | fault_mask;
+                rd_out <= (mem[addr_in] & ~stuck_mask) | (stuck_value & stuck_mask);
             end
         end
     end
