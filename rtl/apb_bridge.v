@@ -8,11 +8,7 @@ module apb_bridge (
     input  wire         scan_en,
 
     input  wire         psel,
-    // An access starts on psel and pready is high for one cycle, which the master
-    // spends in its access phase, so penable is never needed.
-    /* verilator lint_off UNUSEDSIGNAL */
     input  wire         penable,
-    /* verilator lint_on UNUSEDSIGNAL */
     input  wire         pwrite,
     input  wire [11:0]  paddr,
     input  wire [31:0]  pwdata,
@@ -78,7 +74,11 @@ module apb_bridge (
     reg pslverr_q;
     reg request_q;
 
-    wire start_access = psel & ~pready_q & ~request_q;
+    reg  start_held_q;
+
+    // An access starts in its setup phase. A core access that must wait for the
+    // last acknowledge to fall is held into the access phase.
+    wire start_access = psel & ~pready_q & ~request_q & (~penable | start_held_q);
     wire local_page   = (paddr[11:4] == 8'd0);
     wire local_error  = (paddr[1:0] != 2'b00);
     wire local_access = start_access & local_page;
@@ -240,6 +240,13 @@ module apb_bridge (
             prdata_q <= local_data;
         else
             prdata_q <= 32'd0;
+    end
+
+    always @(posedge pclk) begin
+        if (prst)
+            start_held_q <= 1'b0;
+        else
+            start_held_q <= core_access & ~core_refused & ~raise;
     end
 
     always @(posedge pclk) begin

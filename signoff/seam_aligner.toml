@@ -4,7 +4,7 @@ design = "design.json"
 [files]
 synth = "build/seam_aligner/1_synth.v"
 def = "build/seam_aligner/10_final.def"
-gds = "build/seam_aligner/final.gds"
+gds = "build/seam_aligner/10_final.gds"
 
 # Modes: the functional paths, scan shift, and the BIST paths through the test multiplexers
 [[mode]]
