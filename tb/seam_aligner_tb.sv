@@ -486,7 +486,9 @@ module seam_aligner_tb;
 
         // Blended strip link
         strip_word = {isp_strip_last, isp_strip_seam, isp_strip_data};
-        strip_transfer = isp_strip_valid === 1'b1 && isp_strip_ready === 1'b1;
+        // Nothing is judged before the first reset has reached the outputs,
+        // since a netlist may start from any state.
+        strip_transfer = core_started && isp_strip_valid === 1'b1 && isp_strip_ready === 1'b1;
         if (strip_waiting && !reset_exempt) begin
             if (isp_strip_valid !== 1'b1)
                 fail("isp_strip_valid withdrawn before the beat was taken");
@@ -518,7 +520,7 @@ module seam_aligner_tb;
 
         // Record link
         record_word = {isp_record_seam, isp_record_data};
-        record_transfer = isp_record_valid === 1'b1 && isp_record_ready === 1'b1;
+        record_transfer = core_started && isp_record_valid === 1'b1 && isp_record_ready === 1'b1;
         if (record_waiting && !reset_exempt) begin
             if (isp_record_valid !== 1'b1)
                 fail("isp_record_valid withdrawn before the record was taken");
@@ -548,8 +550,8 @@ module seam_aligner_tb;
         if (record_taken - couple_record_base > (strip_taken - couple_strip_base) / 16 + 1)
             fail("record sent before the previous blended strip was complete");
 
-        strip_waiting  = isp_strip_valid === 1'b1 && isp_strip_ready !== 1'b1;
-        record_waiting = isp_record_valid === 1'b1 && isp_record_ready !== 1'b1;
+        strip_waiting  = core_started && isp_strip_valid === 1'b1 && isp_strip_ready !== 1'b1;
+        record_waiting = core_started && isp_record_valid === 1'b1 && isp_record_ready !== 1'b1;
         strip_word_q   = strip_word;
         record_word_q  = record_word;
 
