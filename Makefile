@@ -16,8 +16,11 @@ export SDC_FILE
 export FLOW_THREADS
 export NETLIST := $(BUILD_DIR)/1_synth.v
 
-.PHONY: all synth floorplan place cts route final views early signoff ci-flow check-floorplan check-floorplan-bad clean FORCE
+.PHONY: all synth floorplan place cts route final views early equiv check-netlist power-sources signoff ci \
+	check-floorplan check-floorplan-bad clean FORCE
 all: final
+
+include tools/scan.mk tools/equiv.mk
 
 # Content stamps
 # A stamp holds the hash of a step's inputs and is rewritten only when that
@@ -53,6 +56,10 @@ $(eval $(call layout_stage,7_global_route,6_cts.odb))
 $(eval $(call layout_stage,8_detail_route,7_global_route.odb))
 $(eval $(call layout_stage,9_fill,8_detail_route.odb))
 $(eval $(call layout_stage,10_final,9_fill.odb))
+
+# Netlist of the stitched placement, the last of the CI flow
+$(BUILD_DIR)/4_scan.v: $(BUILD_DIR)/4_scan.odb flow/stages/4_scan_netlist.tcl
+	$(call run_stage,4_scan_netlist)
 
 # GDS: the final DEF with the cells' own layouts merged in
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -106,10 +113,54 @@ check-floorplan-bad:
 	done
 
 # Constraints and taps of the placed design, before any routing
-early: place
-	signoff run signoff/$(BLOCK).toml --early $(BUILD_DIR)/4_scan.def
+EARLY_OUT ?= build/signoff/$(BLOCK).early
 
-ci-flow: check-floorplan early
+early: place
+	signoff run signoff/$(BLOCK).toml --early $(BUILD_DIR)/4_scan.def -j $(FLOW_THREADS) --out $(EARLY_OUT)
+
+# Equivalence of the stitched netlist and the RTL, in functional mode
+equiv: $(BUILD_DIR)/4_scan.v
+	$(call check_equivalence,$(BUILD_DIR)/4_scan.v,$(BUILD_DIR))
+
+# Test logic on the SRAM inputs and SLVT share of a netlist, then their bad
+# cases, each of which must end with the exit code given for its fault.
+CHECK_NETLIST ?= $(BUILD_DIR)/4_scan.v
+
+define expect_exit
+	@mkdir -p $(BUILD_DIR)/logs
+	@$(3) > $(BUILD_DIR)/logs/$(1).log 2>&1; status=$$?; \
+	  tail -3 $(BUILD_DIR)/logs/$(1).log; \
+	  if [ $$status -ne $(2) ]; then echo "$(1): exit $$status where $(2) was expected"; exit 1; fi; \
+	  echo "$(1): rejected with exit $(2), as it must"
+endef
+
+check-netlist: $(CHECK_NETLIST)
+	python3 scripts/check_test_logic.py --quiet $(CHECK_NETLIST)
+	python3 scripts/count_vt.py $(CHECK_NETLIST)
+	$(call expect_exit,test_logic_two_gates,1,python3 scripts/check_test_logic.py \
+	  --only 'g_seam\[0\]\.u_slice\.u_even\.' tests/cases/test_logic/two_gates.v)
+	$(call expect_exit,test_logic_unparsed,2,python3 scripts/check_test_logic.py tests/cases/test_logic/unparsed.v)
+	$(call expect_exit,vt_share_slvt_30,1,python3 scripts/count_vt.py tests/cases/vt_share/slvt_30.v)
+
+# Supply feed points under the bumps, for the IR-drop check of the routed block
+power-sources: $(BUILD_DIR)/10_final.odb
+	python3 scripts/bump_sources.py --def $(BUILD_DIR)/10_final.def --out signoff/$(BLOCK).sources.toml
+
+# Continuous integration
+# The steps run in this order and the first failure ends the run. The flow
+# stops after scan stitching, so the netlist checks read that netlist.
+CI_SIGNOFF_DIR ?= build/signoff/ci
+CI_START := $(shell date +%s)
+
+ci:
+	signoff run signoff/$(BLOCK).toml --only lock,design,bench,mutants,coverage -j $(FLOW_THREADS) --out $(CI_SIGNOFF_DIR)
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory early EARLY_OUT=$(CI_SIGNOFF_DIR)-early
+	$(MAKE) --no-print-directory equiv
+	$(MAKE) --no-print-directory check-netlist reset-x-check reset-x-check-bad scan-shift-check-bad \
+	  SCAN_NETLIST=$(BUILD_DIR)/4_scan.v CHECKS_BUILD=$(BUILD_DIR)/checks SCAN_BUILD=$(BUILD_DIR)/scan
+	@echo "ci: passed in $$(($$(date +%s) - $(CI_START))) s"
 
 signoff: views check-floorplan
 	signoff run signoff/$(BLOCK).toml
