@@ -31,8 +31,4 @@ define run_sim
 	$(SIM) -f $(1) --top $(2) --seed $(3)
 endef
 
-# Equivalence: eqcheck takes a job file (keys in `eqcheck --help`), run in the
-# folder that holds the inputs one level down; only exit 0 is a pass.
-define run_equiv
-	cd $(dir $(1)) && $(EQUIV) --config $(notdir $(1))
-endef
+# Equivalence: equiv.mk writes the reference and the job file and runs eqcheck.
