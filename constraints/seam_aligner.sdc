@@ -163,43 +163,47 @@ if {$mode eq "shift"} {
 # Crossings between pclk and clk
 # Each bound is one period of the faster clock, from the launching register's
 # clock pin, so that a synchronizer sees a new value within one core cycle.
+# In shift the tester drives both clocks together and the scan paths between
+# them are timed as ordinary paths, so the bounds are left out there.
+if {$mode ne "shift"} {
 
-# The APB request level enters the core through a two-flop synchronizer.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_cells u_regs/u_request_sync/stage1_q*]
-# A first stage takes any arrival, so it has no hold check.
-set_false_path -hold -from [get_clocks pclk] -to [get_cells u_regs/u_request_sync/stage1_q*]
+    # The APB request level enters the core through a two-flop synchronizer.
+    set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_cells u_regs/u_request_sync/stage1_q*]
+    # A first stage takes any arrival, so it has no hold check.
+    set_false_path -hold -from [get_clocks pclk] -to [get_cells u_regs/u_request_sync/stage1_q*]
 
-# Address, direction and write data stay unchanged while the request is high, and the core reads them only after its synchronizer.
-set_max_delay 1000 -ignore_clock_latency -from [get_cells u_apb/request_*_q*] -to [get_clocks clk]
-# The held value is read cycles later, so it has no hold check.
-set_false_path -hold -from [get_cells u_apb/request_*_q*] -to [get_clocks clk]
+    # Address, direction and write data stay unchanged while the request is high, and the core reads them only after its synchronizer.
+    set_max_delay 1000 -ignore_clock_latency -from [get_cells u_apb/request_*_q*] -to [get_clocks clk]
+    # The held value is read cycles later, so it has no hold check.
+    set_false_path -hold -from [get_cells u_apb/request_*_q*] -to [get_clocks clk]
 
-# The acknowledge level returns to pclk through a two-flop synchronizer.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_cells u_apb/u_ack_sync/stage1_q*]
-# A first stage takes any arrival, so it has no hold check.
-set_false_path -hold -from [get_clocks clk] -to [get_cells u_apb/u_ack_sync/stage1_q*]
+    # The acknowledge level returns to pclk through a two-flop synchronizer.
+    set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_cells u_apb/u_ack_sync/stage1_q*]
+    # A first stage takes any arrival, so it has no hold check.
+    set_false_path -hold -from [get_clocks clk] -to [get_cells u_apb/u_ack_sync/stage1_q*]
 
-# Read data and error stay unchanged while the acknowledge is high, and the bridge reads them only after its synchronizer.
-set_max_delay 1000 -ignore_clock_latency -from [get_cells {u_regs/ack_rdata_q* u_regs/ack_error_q*}] -to [get_clocks pclk]
-# The held value is read cycles later, so it has no hold check.
-set_false_path -hold -from [get_cells {u_regs/ack_rdata_q* u_regs/ack_error_q*}] -to [get_clocks pclk]
+    # Read data and error stay unchanged while the acknowledge is high, and the bridge reads them only after its synchronizer.
+    set_max_delay 1000 -ignore_clock_latency -from [get_cells {u_regs/ack_rdata_q* u_regs/ack_error_q*}] -to [get_clocks pclk]
+    # The held value is read cycles later, so it has no hold check.
+    set_false_path -hold -from [get_cells {u_regs/ack_rdata_q* u_regs/ack_error_q*}] -to [get_clocks pclk]
 
-# The core's in-reset flag reaches pclk through a two-flop synchronizer.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_cells u_apb/u_in_reset_sync/stage1_q*]
-# A first stage takes any arrival, so it has no hold check.
-set_false_path -hold -from [get_clocks clk] -to [get_cells u_apb/u_in_reset_sync/stage1_q*]
+    # The core's in-reset flag reaches pclk through a two-flop synchronizer.
+    set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_cells u_apb/u_in_reset_sync/stage1_q*]
+    # A first stage takes any arrival, so it has no hold check.
+    set_false_path -hold -from [get_clocks clk] -to [get_cells u_apb/u_in_reset_sync/stage1_q*]
 
-# The BIST request level enters the core through a two-flop synchronizer.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_cells u_bist/u_request_sync/stage1_q*]
-# A first stage takes any arrival, so it has no hold check.
-set_false_path -hold -from [get_clocks pclk] -to [get_cells u_bist/u_request_sync/stage1_q*]
+    # The BIST request level enters the core through a two-flop synchronizer.
+    set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_cells u_bist/u_request_sync/stage1_q*]
+    # A first stage takes any arrival, so it has no hold check.
+    set_false_path -hold -from [get_clocks pclk] -to [get_cells u_bist/u_request_sync/stage1_q*]
 
-# The BIST acknowledge level returns to pclk through a two-flop synchronizer.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_cells u_apb/u_bist_ack_sync/stage1_q*]
-# A first stage takes any arrival, so it has no hold check.
-set_false_path -hold -from [get_clocks clk] -to [get_cells u_apb/u_bist_ack_sync/stage1_q*]
+    # The BIST acknowledge level returns to pclk through a two-flop synchronizer.
+    set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_cells u_apb/u_bist_ack_sync/stage1_q*]
+    # A first stage takes any arrival, so it has no hold check.
+    set_false_path -hold -from [get_clocks clk] -to [get_cells u_apb/u_bist_ack_sync/stage1_q*]
 
-# The BIST result stays unchanged while the BIST acknowledge is high, and the bridge reads it only after its synchronizer.
-set_max_delay 1000 -ignore_clock_latency -from [get_cells u_bist/bist_result*] -to [get_clocks pclk]
-# The held value is read cycles later, so it has no hold check.
-set_false_path -hold -from [get_cells u_bist/bist_result*] -to [get_clocks pclk]
+    # The BIST result stays unchanged while the BIST acknowledge is high, and the bridge reads it only after its synchronizer.
+    set_max_delay 1000 -ignore_clock_latency -from [get_cells u_bist/bist_result*] -to [get_clocks pclk]
+    # The held value is read cycles later, so it has no hold check.
+    set_false_path -hold -from [get_cells u_bist/bist_result*] -to [get_clocks pclk]
+}

@@ -322,3 +322,31 @@ proc buffer_scan_enable {bin_size leaf_load} {
     }
     puts "scan: scan_en drives $branches branches, [llength $leaves] leaf buffers and [llength $loads] pins"
 }
+
+# Port buffers on the scan pins
+# The chains reach the scan ports after port buffering, so each scan input
+# and output gets its own buffer here, placed at its pin.
+proc buffer_scan_ports {master_name} {
+    set block [ord::get_db_block]
+    foreach port [$block getBTerms] {
+        set name [$port getName]
+        if {![string match scan_in* $name] && ![string match scan_out* $name]} continue
+        set net [$port getNet]
+        set index [string map {[ _ ] {}} $name]
+        set buffer [new_cell $master_name ${index}_buffer]
+        set inner [new_net ${index}_inner]
+        foreach term [$net getITerms] {
+            $term connect $inner
+        }
+        if {[$port getIoType] eq "INPUT"} {
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $inner
+        } else {
+            [$buffer findITerm A] connect $inner
+            [$buffer findITerm Y] connect $net
+        }
+        set box [[lindex [$port getBPins] 0] getBBox]
+        $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        $buffer setPlacementStatus PLACED
+    }
+}

@@ -5,6 +5,7 @@ load_stage 3_place
 
 stitch_scan_chains 8 $build_dir/4_scan_chains.txt
 buffer_scan_enable 12.0 32
+buffer_scan_ports BUFx2_ASAP7_75t_L
 global_connect
 
 # The new gates and buffers take part in the timing from here on.
