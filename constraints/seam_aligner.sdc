@@ -62,6 +62,7 @@ set test_select [get_pins */u_test_mux/*/B2]
 if {$mode eq "func"} {
     # In func every multiplexer passes the functional request.
     set_case_analysis 1 $functional_select
+
     # In func the BIST command side is shut off.
     set_case_analysis 0 $test_select
 } elseif {$mode eq "bist"} {
@@ -71,6 +72,7 @@ if {$mode eq "func"} {
     # low for 8 cycles before and after (each slice asserts this on every
     # cycle), so a select has 8 cycles to settle at all 1,800 multiplexers.
     set_multicycle_path -setup 8 -from [get_cells {u_bist/func_select* u_bist/bist_select*}]
+
     # Hold stays at the launching edge, as for a one-cycle path.
     set_multicycle_path -hold 7 -from [get_cells {u_bist/func_select* u_bist/bist_select*}]
 }
@@ -151,11 +153,13 @@ if {$mode eq "shift"} {
 
     # The core reset pin is asynchronous and reaches only the first stage of its synchronizer.
     set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to [get_cells u_core_reset/stage1_q*]
+
     # The pin may change at any time, so its synchronizer has no hold check.
     set_false_path -hold -from [get_ports rst_n] -to [get_cells u_core_reset/stage1_q*]
 
     # The APB reset pin is asynchronous and reaches only the first stage of its synchronizer.
     set_max_delay 1000 -ignore_clock_latency -from [get_ports presetn] -to [get_cells u_apb_reset/stage1_q*]
+
     # The pin may change at any time, so its synchronizer has no hold check.
     set_false_path -hold -from [get_ports presetn] -to [get_cells u_apb_reset/stage1_q*]
 }
@@ -169,41 +173,49 @@ if {$mode ne "shift"} {
 
     # The APB request level enters the core through a two-flop synchronizer.
     set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_cells u_regs/u_request_sync/stage1_q*]
+
     # A first stage takes any arrival, so it has no hold check.
     set_false_path -hold -from [get_clocks pclk] -to [get_cells u_regs/u_request_sync/stage1_q*]
 
     # Address, direction and write data stay unchanged while the request is high, and the core reads them only after its synchronizer.
     set_max_delay 1000 -ignore_clock_latency -from [get_cells u_apb/request_*_q*] -to [get_clocks clk]
+
     # The held value is read cycles later, so it has no hold check.
     set_false_path -hold -from [get_cells u_apb/request_*_q*] -to [get_clocks clk]
 
     # The acknowledge level returns to pclk through a two-flop synchronizer.
     set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_cells u_apb/u_ack_sync/stage1_q*]
+
     # A first stage takes any arrival, so it has no hold check.
     set_false_path -hold -from [get_clocks clk] -to [get_cells u_apb/u_ack_sync/stage1_q*]
 
     # Read data and error stay unchanged while the acknowledge is high, and the bridge reads them only after its synchronizer.
     set_max_delay 1000 -ignore_clock_latency -from [get_cells {u_regs/ack_rdata_q* u_regs/ack_error_q*}] -to [get_clocks pclk]
+
     # The held value is read cycles later, so it has no hold check.
     set_false_path -hold -from [get_cells {u_regs/ack_rdata_q* u_regs/ack_error_q*}] -to [get_clocks pclk]
 
     # The core's in-reset flag reaches pclk through a two-flop synchronizer.
     set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_cells u_apb/u_in_reset_sync/stage1_q*]
+
     # A first stage takes any arrival, so it has no hold check.
     set_false_path -hold -from [get_clocks clk] -to [get_cells u_apb/u_in_reset_sync/stage1_q*]
 
     # The BIST request level enters the core through a two-flop synchronizer.
     set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_cells u_bist/u_request_sync/stage1_q*]
+
     # A first stage takes any arrival, so it has no hold check.
     set_false_path -hold -from [get_clocks pclk] -to [get_cells u_bist/u_request_sync/stage1_q*]
 
     # The BIST acknowledge level returns to pclk through a two-flop synchronizer.
     set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_cells u_apb/u_bist_ack_sync/stage1_q*]
+
     # A first stage takes any arrival, so it has no hold check.
     set_false_path -hold -from [get_clocks clk] -to [get_cells u_apb/u_bist_ack_sync/stage1_q*]
 
     # The BIST result stays unchanged while the BIST acknowledge is high, and the bridge reads it only after its synchronizer.
     set_max_delay 1000 -ignore_clock_latency -from [get_cells u_bist/bist_result*] -to [get_clocks pclk]
+
     # The held value is read cycles later, so it has no hold check.
     set_false_path -hold -from [get_cells u_bist/bist_result*] -to [get_clocks pclk]
 }
