@@ -16,7 +16,7 @@ export SDC_FILE
 export FLOW_THREADS
 export NETLIST := $(BUILD_DIR)/1_synth.v
 
-.PHONY: all synth floorplan place cts route final views early equiv check-netlist power-sources signoff ci \
+.PHONY: all synth floorplan place cts route final views early equiv check-netlist power-sources signoff ci picture \
 	check-floorplan check-floorplan-bad clean FORCE
 all: final
 
@@ -162,10 +162,24 @@ ci:
 	  SCAN_NETLIST=$(BUILD_DIR)/4_scan.v CHECKS_BUILD=$(BUILD_DIR)/checks SCAN_BUILD=$(BUILD_DIR)/scan
 	@echo "ci: passed in $$(($$(date +%s) - $(CI_START))) s"
 
+# The project's own checks on the routed block first, then the whole
+# sign-off run; the clock-tree report is for the run record.
 signoff: views check-floorplan
-	signoff run signoff/$(BLOCK).toml
+	$(MAKE) --no-print-directory check-netlist CHECK_NETLIST=$(BUILD_DIR)/final.v
+	$(MAKE) --no-print-directory scan-shift-check SCAN_NETLIST=$(BUILD_DIR)/final.v SCAN_BUILD=$(BUILD_DIR)/scan
+	$(MAKE) --no-print-directory reset-x-check CHECKS_BUILD=$(BUILD_DIR)/checks
+	CLOCK_DEF=$(BUILD_DIR)/10_final.def CLOCK_SPEF=$(BUILD_DIR)/final.spef \
+	  $(call run_layout_script,scripts/report_clock_tree.tcl) > $(BUILD_DIR)/reports/clock_tree.txt
+	signoff run signoff/$(BLOCK).toml -j $(FLOW_THREADS) $(SIGNOFF_ARGS)
 
 clean:
 	rm -rf $(BUILD_DIR)
 
 FORCE:
+
+# Layout picture for the README, from the final DEF with fill, all metal hidden
+picture: $(BUILD_DIR)/10_final.def
+	QT_QPA_PLATFORM=offscreen LAYOUT_WIDTH=1600 LAYOUT_DEF=$< LAYOUT_PNG=$(BUILD_DIR)/layout.png \
+	  LAYOUT_HIDE="M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8 Pad" \
+	  openroad -exit -no_splash -threads 1 scripts/layout_picture.tcl > $(BUILD_DIR)/logs/picture.log 2>&1
+	convert $(BUILD_DIR)/layout.png -resize 720x doc/images/layout.png
