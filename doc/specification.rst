@@ -115,6 +115,10 @@ next address, transport, request register            3
 total                                                24
 ===================================================  =======
 
+The engine as built gives the correction and temporal difference three stages
+and the hand-back from the solver to the slice five, for timing margin, and
+turns around in 28 cycles, or 29 when a row's last group needs no new word.
+
 A seam then costs 3 x (272 + 85 + 27) + 9 x 40 + about 40 for the blended line,
 which is 1,552 cycles, and five seams about 7,760. The wait for the last strip
 of the next line and the builder's first seam add about 150 cycles per line.

@@ -168,12 +168,24 @@ if {[llength $reported] == 0} {
     error "check_floorplan: $chain_report has no chain section (lines 'chain N flops M ...')"
 }
 
+# A buffer on a chain, such as one at a scan port, is passed through when no
+# scan pin hangs on the net itself.
 proc next_load {net} {
+    set buffers {}
     foreach term [$net getITerms] {
         set pin [[$term getMTerm] getName]
         set master [[[$term getInst] getMaster] getName]
         if {$pin eq "SI" || ($pin eq "D" && [string match DLL* $master]) || ($pin eq "A" && [string match scan_out_gate_* [[$term getInst] getName]])} {
             return $term
+        }
+        if {$pin eq "A" && [string match BUF* $master]} {
+            lappend buffers [$term getInst]
+        }
+    }
+    foreach buffer $buffers {
+        set found [next_load [[$buffer findITerm Y] getNet]]
+        if {$found ne ""} {
+            return $found
         }
     }
     return ""
@@ -183,6 +195,10 @@ set lengths {}
 set chain 0
 while {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
     set loads [[$port getNet] getITerms]
+    while {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set inner [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+        set loads [lsearch -all -inline -not -exact [$inner getITerms] [[[lindex $loads 0] getInst] findITerm Y]]
+    }
     if {[llength $loads] != 1 || [[lindex $loads 0] getInst] eq "NULL"} {
         fail "scan_in\[$chain\] does not drive one scan input gate"
         lappend lengths 0
