@@ -168,7 +168,7 @@ signoff: views check-floorplan
 	$(MAKE) --no-print-directory check-netlist CHECK_NETLIST=$(BUILD_DIR)/final.v
 	$(MAKE) --no-print-directory scan-shift-check SCAN_NETLIST=$(BUILD_DIR)/final.v SCAN_BUILD=$(BUILD_DIR)/scan
 	$(MAKE) --no-print-directory reset-x-check CHECKS_BUILD=$(BUILD_DIR)/checks
-	CLOCK_DEF=$(BUILD_DIR)/10_final.def CLOCK_SPEF=$(BUILD_DIR)/final.spef \
+	CLOCK_DEF=$(BUILD_DIR)/10_final.def SPEF_SLOW=$(BUILD_DIR)/final.spef SPEF_FAST=$(BUILD_DIR)/final.spef \
 	  $(call run_layout_script,scripts/report_clock_tree.tcl) > $(BUILD_DIR)/reports/clock_tree.txt
 	signoff run signoff/$(BLOCK).toml -j $(FLOW_THREADS) $(SIGNOFF_ARGS)
 

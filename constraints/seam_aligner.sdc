@@ -134,11 +134,16 @@ set_output_delay {*}$pclk_outside -max $test_budget $bist_outputs
 set_output_delay {*}$pclk_outside -min 0 $bist_outputs
 
 set scan_inputs [get_ports {test_mode scan_en scan_in*}]
-set scan_outputs [get_ports scan_out*]
+set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$clk_outside -max $test_budget $scan_inputs
 set_input_delay {*}$clk_outside -min 0 $scan_inputs
 set_output_delay {*}$clk_outside -max $test_budget $scan_outputs
 set_output_delay {*}$clk_outside -min 0 $scan_outputs
+
+# Chain 7 holds the pclk registers at its end (the stitching orders the chains
+# by place, and they sit on the south edge), so its output leaves on pclk.
+set_output_delay {*}$pclk_outside -max $test_budget [get_ports {scan_out[7]}]
+set_output_delay {*}$pclk_outside -min 0 [get_ports {scan_out[7]}]
 
 # Resets
 if {$mode eq "shift"} {
@@ -174,48 +179,51 @@ if {$mode ne "shift"} {
     # The APB request level enters the core through a two-flop synchronizer.
     set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_cells u_regs/u_request_sync/stage1_q*]
 
-    # A first stage takes any arrival, so it has no hold check.
-    set_false_path -hold -from [get_clocks pclk] -to [get_cells u_regs/u_request_sync/stage1_q*]
-
     # Address, direction and write data stay unchanged while the request is high, and the core reads them only after its synchronizer.
     set_max_delay 1000 -ignore_clock_latency -from [get_cells u_apb/request_*_q*] -to [get_clocks clk]
-
-    # The held value is read cycles later, so it has no hold check.
-    set_false_path -hold -from [get_cells u_apb/request_*_q*] -to [get_clocks clk]
 
     # The acknowledge level returns to pclk through a two-flop synchronizer.
     set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_cells u_apb/u_ack_sync/stage1_q*]
 
-    # A first stage takes any arrival, so it has no hold check.
-    set_false_path -hold -from [get_clocks clk] -to [get_cells u_apb/u_ack_sync/stage1_q*]
-
     # Read data and error stay unchanged while the acknowledge is high, and the bridge reads them only after its synchronizer.
     set_max_delay 1000 -ignore_clock_latency -from [get_cells {u_regs/ack_rdata_q* u_regs/ack_error_q*}] -to [get_clocks pclk]
-
-    # The held value is read cycles later, so it has no hold check.
-    set_false_path -hold -from [get_cells {u_regs/ack_rdata_q* u_regs/ack_error_q*}] -to [get_clocks pclk]
 
     # The core's in-reset flag reaches pclk through a two-flop synchronizer.
     set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_cells u_apb/u_in_reset_sync/stage1_q*]
 
-    # A first stage takes any arrival, so it has no hold check.
-    set_false_path -hold -from [get_clocks clk] -to [get_cells u_apb/u_in_reset_sync/stage1_q*]
-
     # The BIST request level enters the core through a two-flop synchronizer.
     set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_cells u_bist/u_request_sync/stage1_q*]
-
-    # A first stage takes any arrival, so it has no hold check.
-    set_false_path -hold -from [get_clocks pclk] -to [get_cells u_bist/u_request_sync/stage1_q*]
 
     # The BIST acknowledge level returns to pclk through a two-flop synchronizer.
     set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_cells u_apb/u_bist_ack_sync/stage1_q*]
 
-    # A first stage takes any arrival, so it has no hold check.
-    set_false_path -hold -from [get_clocks clk] -to [get_cells u_apb/u_bist_ack_sync/stage1_q*]
-
     # The BIST result stays unchanged while the BIST acknowledge is high, and the bridge reads it only after its synchronizer.
     set_max_delay 1000 -ignore_clock_latency -from [get_cells u_bist/bist_result*] -to [get_clocks pclk]
-
-    # The held value is read cycles later, so it has no hold check.
-    set_false_path -hold -from [get_cells u_bist/bist_result*] -to [get_clocks pclk]
 }
+
+# The functional crossings carry no scan data, so shift, which times the
+# scan paths between the clocks as ordinary paths, keeps these as well.
+
+# A first stage takes any arrival, so it has no hold check.
+set_false_path -hold -from [get_clocks pclk] -to [get_cells u_regs/u_request_sync/stage1_q*]
+
+# The held value is read cycles later, so it has no hold check.
+set_false_path -hold -from [get_cells u_apb/request_*_q*] -to [get_clocks clk]
+
+# A first stage takes any arrival, so it has no hold check.
+set_false_path -hold -from [get_clocks clk] -to [get_cells u_apb/u_ack_sync/stage1_q*]
+
+# The held value is read cycles later, so it has no hold check.
+set_false_path -hold -from [get_cells {u_regs/ack_rdata_q* u_regs/ack_error_q*}] -to [get_clocks pclk]
+
+# A first stage takes any arrival, so it has no hold check.
+set_false_path -hold -from [get_clocks clk] -to [get_cells u_apb/u_in_reset_sync/stage1_q*]
+
+# A first stage takes any arrival, so it has no hold check.
+set_false_path -hold -from [get_clocks pclk] -to [get_cells u_bist/u_request_sync/stage1_q*]
+
+# A first stage takes any arrival, so it has no hold check.
+set_false_path -hold -from [get_clocks clk] -to [get_cells u_apb/u_bist_ack_sync/stage1_q*]
+
+# The held value is read cycles later, so it has no hold check.
+set_false_path -hold -from [get_cells u_bist/bist_result*] -to [get_clocks pclk]
