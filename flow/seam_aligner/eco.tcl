@@ -39,5 +39,5 @@ foreach inst $locked {
 }
 
 global_route -end_incremental
-detailed_route -bottom_routing_layer M1 -top_routing_layer M7
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7
 global_connect

@@ -53,7 +53,8 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 # Routing layers, once the floorplan has tracks
-# Signals stay on M1 to M7, and M8 and M9 belong to the power mesh.
+# Signals stay on M2 to M7, and M8 and M9 belong to the power mesh. M1 carries
+# the rails and the cells' own pins.
 if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
     set_routing_layers -signal M2-M7 -clock M4-M7
 }
