@@ -6,6 +6,10 @@ load_stage 4_scan
 estimate_parasitics -placement
 repair_design
 
+# Setup repair while the cells can still move, so that legalisation starts
+# from a placement that meets the clock
+repair_timing -setup
+
 adopt_fence_cells
 detailed_placement
 optimize_mirroring
