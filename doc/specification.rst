@@ -209,7 +209,7 @@ the south edge beside the pyramid row and their pins. The receiver pins sit on
 the west edge, the ISP pins on the east edge, and the rest on the south edge.
 
 The power grid uses M1 rails, M5 and M6 straps, and M8 and M9 for the mesh,
-with M5 straps across each macro to join its M4 rails. Signals use M1 to M7.
+with M5 straps across each macro to join its M4 rails. Signals are routed on M2 to M7, inside the specification's M1 to M7, and M1 carries the rails and the cells' own pins.
 The static IR drop is judged with 4 mW per 256 x 128 and 2.5 mW per 256 x 64
 macro, and source points at the chip's bumps, modelled as 16 um pads on a
 50 um pitch per rail. Clock trees are built with a bounded skew, and the

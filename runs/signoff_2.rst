@@ -40,5 +40,5 @@ What failed, and the fix:
   before each was taken as that exception's. Every exception now has its own
   comment above it and a blank line after it.
 * ``drc``: one ``V0.M1.AUX.3`` marker at (177.85, 54.67), next to an AO21x1
-  flipped about its x axis. Its cause is the subject of
-  :doc:`drc_v0_m1`.
+  mirrored about its y axis (FN). Its cause is the subject of
+  ``drc_v0_m1.rst``.
