@@ -779,7 +779,7 @@ module seam_aligner_tb;
         wait_core_registers();
     endtask
 
-    // Register helpers
+    // Register access tasks
     task automatic write_scene_init(input int slot);
         for (int s = 0; s < 5; s++) begin
             write_register(init_displacement_addr(s), scene_init_displacement(slot, s));
@@ -821,7 +821,7 @@ module seam_aligner_tb;
         expect_register(ADDR_STATUS, {16'(scene_lines[slot]), 14'h0, 1'b1, order_error}, '1);
     endtask
 
-    // BIST helpers
+    // BIST tasks
     real bist_start_time;
     real bist_done_time;
 
