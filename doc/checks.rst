@@ -231,23 +231,23 @@ against the targets of :doc:`specification` (Budgets).
 Results
 -------
 
-The checks have been run on the RTL, on the synthesized netlist of the whole
-block and on a first routed layout. That layout had one extraction, so its
-SPEF stood in for both corners, and the fast-corner clock figures below are
-estimates.
+The figures below come from the layout of the third sign-off run
+(``runs/signoff_3.rst``), which ``make final`` builds at commit ``40599e6``:
+``make signoff`` ran every check on its routed netlist, and the test-logic and
+SLVT checks were also run by hand on its synthesized netlist. The clock-tree
+report read that layout's one SPEF for both corners; sign-off uses one set of
+RC rules for the slow and the fast corner too.
 
 =================  ======================================  ===================================================
 check              input                                   result
 =================  ======================================  ===================================================
-test logic         synthesized netlist, 58,411 cells       1,800 of 1,800 pins pass on 20 macros
-test logic         routed netlist                          1,800 of 1,800 pins pass, with up to two buffers
-                                                           between an AO22 and its macro pin
-SLVT share         synthesized netlist                     7.2% (4,183 of 58,391 cells)
-SLVT share         routed netlist                          6.2% (4,390 of 70,988 cells)
-reset outputs      RTL                                     fails, ``isp_strip_last`` is X from reset until
-                                                           the first strip, because its output register has
-                                                           no reset
-scan shift         routed netlist, 14,271 scan flops       8 of 8 chains shift, 28,681 bits without error
+test logic         synthesized netlist, 57,481 cells       1,800 of 1,800 pins pass on 20 macros
+test logic         routed netlist                          1,800 of 1,800 pins pass, 0 violations
+SLVT share         synthesized netlist                     5.8% (3,330 of 57,481 cells)
+SLVT share         routed netlist                          7.3% (5,087 of 69,667 cells)
+reset outputs      RTL                                     every control output known 400 cycles after reset
+scan shift         routed netlist, 14,272 scan flops       8 of 8 chains of 1,784 flops shift, 28,680 bits
+                                                           compared without error
 =================  ======================================  ===================================================
 
 The clock tree of the routed layout, with extracted parasitics, in ps:
@@ -255,25 +255,24 @@ The clock tree of the routed layout, with extracted parasitics, in ps:
 ======  ======  =========  =======  =========  ========  ========  ========
 corner  clock   sinks      count    min        mean      max       skew
 ======  ======  =========  =======  =========  ========  ========  ========
-slow    clk     registers  14,157   313.8      335.9     372.9     59.0
-slow    clk     macros     20       239.2      283.0     372.9     133.7
-slow    pclk    registers  115      127.9      129.6     130.7     2.8
-fast    clk     registers  14,157   187.9      205.2     228.1     40.2
-fast    clk     macros     20       141.5      172.0     223.6     82.0
-fast    pclk    registers  115      73.7       75.2      75.9      2.2
+slow    clk     registers  14,157   345.1      361.3     390.9     45.8
+slow    clk     macros     20       215.5      287.6     329.8     114.3
+slow    pclk    registers  116      131.6      132.5     134.0     2.4
+fast    clk     registers  14,157   206.3      219.3     249.4     43.0
+fast    clk     macros     20       133.8      175.1     197.6     63.7
+fast    pclk    registers  116      74.8       76.0      76.7      1.9
 ======  ======  =========  =======  =========  ========  ========  ========
 
-The macros' clock pins lead the registers' mean by 52.9 ps at the slow corner
-and 33.2 ps at the fast one, against the planned 60 ps. Their spread of
-134 ps at the slow corner shows that some macros hang on branches far from
+The macros' clock pins lead the registers' mean by 73.7 ps at the slow corner
+and 44.2 ps at the fast one, against the planned 60 ps. Their spread of
+114 ps at the slow corner shows that some macros hang on branches far from
 that target.
 
-The scan chains of the routed netlist have 1,783 flops (chain 0) and 1,784
-(chains 1 to 7), so chain 0 alone inverts. Chain 7 holds the one lock-up
-latch, where it passes from the ``clk`` registers to the 115 ``pclk`` ones,
-and no chain has an inverter on its path. In the bad netlist, chain 4 loses
-the walking one at its cut flop and gets 898 of its 3,585 bits wrong. The
-check takes about 20 s, most of it in reading the netlist, and the
-simulation of 5,368 cycles on four threads takes about 9 s of that. The bad
-cases take another 35 s. The timing of the shift paths is not part of this
-check, because the clocks are ideal and the cell models carry no timing.
+No chain of the routed netlist inverts from end to end: each passes an even
+number of inverters (0 to 72) and 329 to 1,019 buffers, most of them hold
+delay cells.
+Chain 7 holds the one lock-up latch, where it passes from the ``clk``
+registers to the ``pclk`` ones. In the bad netlist, chain 4 loses the walking
+one at its cut flop. The timing of the shift paths is not part of this check,
+because the clocks are ideal and the cell models carry no timing; sign-off
+times them in the ``shift`` mode.

@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and who worked concrete cases through it. A second
-set of cases was found later by reading the plan and the requirements. Each
+The first review of the plan, made before design work from the
+requirements and the plan alone, worked concrete cases through it. A second
+set of cases came later from reading the plan and the requirements. Each
 row gives the failing case, its severity, the fix or the reason for none, and
 the test or run that covers it. Runs are the testbench's ``+test=`` runs;
 checks are the project's scripts and the sign-off command's items.
