@@ -85,10 +85,17 @@ What the run leaves open
 * Hold buffers: the final netlist holds 6,290 delay cells (5,322 HB1, 744
   HB2, 194 HB3, 30 HB4), 385 um2 or 3.5% of the cell area. Of the cells that
   the chains of delay cells end on, 3,323 are scan inputs (``SI``) and 931
-  are functional ``D`` pins. The scan inputs need them where the chain,
-  stitched by location before the tree was built, joins two flops on
-  different leaves of the tree. Stitching again by clock leaf after the tree
-  would save most of them; it has not been tried.
+  are functional ``D`` pins. We traced the clock path of both flops of each
+  scan hop in ``final.v``: of the 3,341 hops through a delay cell, none has
+  its two flops on one leaf net, and 93% part three to nine stages below
+  their common point, where the 5% derate of the clock paths is not removed
+  as common. Of a 15% sample of the 10,634 direct hops, 56% share the leaf
+  net and 27% part one stage up. The mean clock arrival of the capturing
+  flop against the launching one is the same in both groups (+0.7 and
+  -0.2 ps), so the cause is where the chain crosses branches of the tree,
+  not skew. The chains are stitched by location before the tree exists;
+  stitching again by clock leaf after the tree would save most of these
+  cells. It has not been tried.
 * The DRC deck ran on a fifth of the die. The full deck over the whole die
   has not been run (``drc_v0_m1.rst`` gives its cost).
 * The macros have abstract views: their timing (typical only, derated by
