@@ -87,9 +87,9 @@ What the run leaves open
   the chains of delay cells end on, 3,323 are scan inputs (``SI``) and 931
   are functional ``D`` pins. We traced the clock path of both flops of each
   scan hop in ``final.v``: of the 3,341 hops through a delay cell, none has
-  its two flops on one leaf net, and 93% part three to nine stages below
+  its two flops on one leaf net, and 95% part three to nine stages below
   their common point, where the 5% derate of the clock paths is not removed
-  as common. Of a 15% sample of the 10,634 direct hops, 56% share the leaf
+  as common. Of a 15% sample of the other hops, 56% share the leaf
   net and 27% part one stage up. The mean clock arrival of the capturing
   flop against the launching one is the same in both groups (+0.7 and
   -0.2 ps), so the cause is where the chain crosses branches of the tree,
