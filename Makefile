@@ -166,7 +166,8 @@ ci:
 # sign-off run; the clock-tree report is for the run record.
 signoff: views check-floorplan
 	$(MAKE) --no-print-directory check-netlist CHECK_NETLIST=$(BUILD_DIR)/final.v
-	$(MAKE) --no-print-directory scan-shift-check SCAN_NETLIST=$(BUILD_DIR)/final.v SCAN_BUILD=$(BUILD_DIR)/scan
+	$(MAKE) --no-print-directory scan-shift-check SCAN_NETLIST=$(BUILD_DIR)/final.v \
+	  SCAN_CHAINS=$(BUILD_DIR)/6_cts_scan_chains.txt SCAN_BUILD=$(BUILD_DIR)/scan
 	$(MAKE) --no-print-directory reset-x-check CHECKS_BUILD=$(BUILD_DIR)/checks
 	CLOCK_DEF=$(BUILD_DIR)/10_final.def SPEF_SLOW=$(BUILD_DIR)/final.spef SPEF_FAST=$(BUILD_DIR)/final.spef \
 	  $(call run_layout_script,scripts/report_clock_tree.tcl) > $(BUILD_DIR)/reports/clock_tree.txt

@@ -124,7 +124,8 @@ Scan shift
 ----------
 
 :doc:`specification` (Test) puts every register on one of eight scan chains,
-which the layout stitches after the first global placement. Sign-off does not
+which the layout stitches after the first global placement and again by clock
+leaf once the tree is built. Sign-off does not
 trace them, so ``make scan-shift-check`` shifts a pattern through every chain
 of the stitched netlist, ``$(BUILD_DIR)/final.v`` by default, and compares
 what comes out of each ``scan_out`` with what went into its ``scan_in``.
@@ -134,7 +135,9 @@ port to its input port. The walk passes buffers, inverters, the two port
 gates (the AND2 cells with ``scan_en``), lock-up latches through ``D`` and
 scan flops through ``SI``, and any other cell on the way is a mismatch. The
 chains found must agree with the stitching's chain report
-(``$(BUILD_DIR)/4_scan_chains.txt``) in their number of flops and in their
+(``$(BUILD_DIR)/4_scan_chains.txt`` for the stitched netlist,
+``$(BUILD_DIR)/6_cts_scan_chains.txt`` for the routed one) in their number
+of flops and in their
 first and last flop. Every scan flop must be on exactly one chain, and where
 two neighbouring flops are clocked from different ports (``clk`` and
 ``pclk``) a lock-up latch must stand between them. A missing report or any

@@ -166,7 +166,10 @@ Test
 Full scan in eight chains balanced within 5%, stitched by location after the
 first global placement, with a lock-up latch where a chain passes between
 ``pclk`` and ``clk`` registers and no chain ending on a synchronizer's first
-stage. Register banks with an enable are clocked through the clock-gate
+stage. Once the clock tree is built, each chain keeps its flops but is
+stitched again so that the flops of one leaf net of the tree follow each
+other: a scan hop between distant branches fails hold by the clock paths'
+derate and would need delay cells. Register banks with an enable are clocked through the clock-gate
 wrapper, whose test enable is ``scan_en``.
 
 The BIST controller runs March C- on all 20 macros in parallel with a

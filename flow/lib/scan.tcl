@@ -350,3 +350,184 @@ proc buffer_scan_ports {master_name} {
         $buffer setPlacementStatus PLACED
     }
 }
+
+# Restitching by clock leaf
+# The chains are stitched by location before the clock tree exists, so that
+# consecutive flops of a chain often hang on different branches of the tree.
+# The derate of the clock paths below their common point then makes the hold
+# check of the scan input fail, and repair fills the hop with delay cells.
+# Once the tree is built, each chain keeps its flops, but within each clock
+# domain its flops are grouped by the leaf net that clocks them: the leaves
+# in the order in which the chain first reaches them, and the flops of one
+# leaf in their old order. The first flop of each domain stays first.
+
+# The cell whose output reaches a scan input through buffers and inverters
+proc scan_launcher {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {$net eq "NULL"} {
+            return ""
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(SDFH|DLL)} $master] || [string match scan_in_gate_* [plain_name $inst]]} {
+            return $inst
+        }
+        if {![regexp {^(BUF|HB|INV)} $master]} {
+            return ""
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+# A buffer or inverter left without loads goes, and so does its input's, in turn
+proc remove_unloaded_buffers {net} {
+    if {$net eq "NULL" || [$net getBTermCount] > 0} return
+    foreach term [$net getITerms] {
+        if {![$term isOutputSignal]} return
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} return
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} return
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    remove_unloaded_buffers $input
+}
+
+proc restitch_by_clock_leaf {chain_count report} {
+    set block [ord::get_db_block]
+
+    # Each flop and lock-up latch behind the cell that launches its scan data
+    set next [dict create]
+    set flop_count 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} {
+            set input [$inst findITerm SI]
+            incr flop_count
+        } elseif {[string match DLL* $master]} {
+            set input [$inst findITerm D]
+        } else {
+            continue
+        }
+        set launcher [scan_launcher [$input getNet]]
+        if {$launcher eq ""} {
+            error "scan: no flop or scan input reaches the scan data of [plain_name $inst]"
+        }
+        if {[dict exists $next $launcher]} {
+            error "scan: [plain_name $launcher] launches two chain members"
+        }
+        dict set next $launcher $inst
+    }
+
+    set lines {}
+    set seen 0
+    set moved 0
+    set hops_before 0
+    set hops_after 0
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        set cell [$block findInst scan_in_gate_$chain]
+        if {$cell eq "NULL"} {
+            error "scan: chain $chain has no scan input gate"
+        }
+        # The chain in its stitched order, cut at lock-up latches into one
+        # segment for each clock domain
+        set segments {}
+        set segment {}
+        while {[dict exists $next $cell]} {
+            set cell [dict get $next $cell]
+            if {[string match DLL* [[$cell getMaster] getName]]} {
+                lappend segments $segment $cell
+                set segment {}
+            } else {
+                lappend segment $cell
+            }
+        }
+        lappend segments $segment
+
+        # Within each segment, group the flops by leaf net
+        set order {}
+        foreach {segment latch} [concat $segments [list ""]] {
+            set leaves {}
+            set members [dict create]
+            set previous ""
+            foreach inst $segment {
+                set leaf [[[$inst findITerm CLK] getNet] getName]
+                if {$previous ne "" && $leaf ne $previous} {
+                    incr hops_before
+                }
+                set previous $leaf
+                if {![dict exists $members $leaf]} {
+                    lappend leaves $leaf
+                }
+                dict lappend members $leaf $inst
+            }
+            set grouped {}
+            foreach leaf $leaves {
+                lappend grouped {*}[dict get $members $leaf]
+            }
+            incr hops_after [expr {[llength $leaves] - 1}]
+            lappend order {*}$grouped
+            if {$latch ne ""} {
+                lappend order $latch
+            }
+        }
+        # A chain must not end on a synchronizer's first stage.
+        if {[string match */stage1_q* [plain_name [lindex $order end]]]} {
+            set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
+        }
+
+        # Scan data from the scan input gate through the new order to the
+        # scan output gate
+        set previous_net [[[$block findInst scan_in_gate_$chain] findITerm Y] getNet]
+        set flops 0
+        foreach inst $order {
+            if {[string match DLL* [[$inst getMaster] getName]]} {
+                set input [$inst findITerm D]
+                set output [$inst findITerm Q]
+            } else {
+                set input [$inst findITerm SI]
+                set output [$inst findITerm QN]
+                incr flops
+            }
+            set old_net [$input getNet]
+            if {$old_net ne $previous_net} {
+                $input disconnect
+                $input connect $previous_net
+                remove_unloaded_buffers $old_net
+                incr moved
+            }
+            set previous_net [$output getNet]
+        }
+        set out_gate [$block findInst scan_out_gate_$chain]
+        if {$out_gate eq "NULL"} {
+            error "scan: chain $chain has no scan output gate"
+        }
+        set input [$out_gate findITerm A]
+        set old_net [$input getNet]
+        if {$old_net ne $previous_net} {
+            $input disconnect
+            $input connect $previous_net
+            remove_unloaded_buffers $old_net
+        }
+        set seen [expr {$seen + $flops}]
+        set first [lindex $order 0]
+        set last [lindex $order end]
+        lappend lines [format "chain %d flops %d first %s last %s" $chain $flops \
+                           [plain_name $first] [plain_name $last]]
+    }
+    if {$seen != $flop_count} {
+        error "scan: the chains hold $seen of $flop_count scan flops"
+    }
+    puts "scan: restitched by clock leaf, $moved scan inputs moved, hops between leaves $hops_before before and $hops_after after"
+
+    set file [open $report w]
+    puts $file [join $lines \n]
+    close $file
+}

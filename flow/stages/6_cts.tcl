@@ -5,6 +5,10 @@ load_stage 5_detail_place
 
 source $flow_dir/$::env(FLOW_BLOCK)/clock.tcl
 
+# With the tree built, the chains are stitched again by clock leaf, so that
+# few scan hops cross branches of the tree and need hold delay cells.
+restitch_by_clock_leaf 8 $build_dir/6_cts_scan_chains.txt
+
 # The port budgets now count from the mean arrival of the built tree.
 read_constraints
 estimate_parasitics -placement
