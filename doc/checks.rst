@@ -234,8 +234,8 @@ against the targets of :doc:`specification` (Budgets).
 Results
 -------
 
-The figures below come from the layout of the third sign-off run
-(``runs/signoff_3.rst``), which ``make final`` builds at commit ``40599e6``:
+The figures below come from the layout of the fourth sign-off run
+(``runs/signoff_4.rst``), which ``make final`` builds at commit ``254f2e8``:
 ``make signoff`` ran every check on its routed netlist, and the test-logic and
 SLVT checks were also run by hand on its synthesized netlist. The clock-tree
 report read that layout's one SPEF for both corners; sign-off uses one set of
@@ -247,7 +247,7 @@ check              input                                   result
 test logic         synthesized netlist, 57,481 cells       1,800 of 1,800 pins pass on 20 macros
 test logic         routed netlist                          1,800 of 1,800 pins pass, 0 violations
 SLVT share         synthesized netlist                     5.8% (3,330 of 57,481 cells)
-SLVT share         routed netlist                          7.3% (5,087 of 69,667 cells)
+SLVT share         routed netlist                          5.2% (3,439 of 65,763 cells)
 reset outputs      RTL                                     every control output known 400 cycles after reset
 scan shift         routed netlist, 14,272 scan flops       8 of 8 chains of 1,784 flops shift, 28,680 bits
                                                            compared without error
@@ -258,22 +258,23 @@ The clock tree of the routed layout, with extracted parasitics, in ps:
 ======  ======  =========  =======  =========  ========  ========  ========
 corner  clock   sinks      count    min        mean      max       skew
 ======  ======  =========  =======  =========  ========  ========  ========
-slow    clk     registers  14,157   345.1      361.3     390.9     45.8
-slow    clk     macros     20       215.5      287.6     329.8     114.3
-slow    pclk    registers  116      131.6      132.5     134.0     2.4
-fast    clk     registers  14,157   206.3      219.3     249.4     43.0
-fast    clk     macros     20       133.8      175.1     197.6     63.7
-fast    pclk    registers  116      74.8       76.0      76.7      1.9
+slow    clk     registers  14,157   343.7      360.6     390.6     46.9
+slow    clk     macros     20       214.2      286.6     327.1     113.0
+slow    pclk    registers  116      133.6      134.5     135.9     2.3
+fast    clk     registers  14,157   205.7      218.8     248.1     42.4
+fast    clk     macros     20       132.8      174.3     195.0     62.2
+fast    pclk    registers  116      75.9       77.0      77.7      1.8
 ======  ======  =========  =======  =========  ========  ========  ========
 
-The macros' clock pins lead the registers' mean by 73.7 ps at the slow corner
-and 44.2 ps at the fast one, against the planned 60 ps. Their spread of
-114 ps at the slow corner shows that some macros hang on branches far from
+The macros' clock pins lead the registers' mean by 74.0 ps at the slow corner
+and 44.5 ps at the fast one, against the planned 60 ps. Their spread of
+113 ps at the slow corner shows that some macros hang on branches far from
 that target.
 
-No chain of the routed netlist inverts from end to end: each passes an even
-number of inverters (0 to 72) and 329 to 1,019 buffers, most of them hold
-delay cells.
+No chain of the routed netlist inverts, and none passes an inverter; each
+passes 49 to 124 buffers, most of them hold delay cells. Before the chains
+were stitched again by clock leaf (third sign-off run) they passed 329 to
+1,019.
 Chain 7 holds the one lock-up latch, where it passes from the ``clk``
 registers to the ``pclk`` ones. In the bad netlist, chain 4 loses the walking
 one at its cut flop. The timing of the shift paths is not part of this check,

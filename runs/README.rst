@@ -13,12 +13,16 @@ sign-off 1             b06d0af sign-off    +55.8     0           +7.4       0   
 sign-off 2             4a46cc5 sign-off    -1,650    -           +7.4       0         1 marker     70,236 cells, 10,940 um2
 V0/M1 check, scratch   cbda7bb route       +27.9     -           +7.6       0         0 (V0, M1)   bottom layer M1 against M2
 sign-off 3             40599e6 sign-off    +73.5     0           +7.5       0         0            69,667 cells, 10,961 um2
+sign-off 4             254f2e8 sign-off    +37.4     0           +7.2       0         0            65,763 cells, 10,703 um2
 =====================  ======  ==========  ========  ==========  =========  ========  ===========  ====================================
 
 Sign-off 2 missed only in shift mode (``scan_out[7]`` under a crossing bound);
 its functional setup slack was +39.7 ps. The V0/M1 row is a scratch layout,
-with slacks from the flow's final stage. Sign-off 3 is SIGNOFF PASS, and
-``signoff.csv`` holds the figures that it recorded.
+with slacks from the flow's final stage. Sign-off runs 3 and 4 are SIGNOFF
+PASS; run 4 restitches the scan chains by clock leaf after the tree, which
+took 3,908 hold delay cells out, and ``signoff.csv`` holds the figures that
+it recorded.
 
 Records: ``first_synthesis.rst``, ``flow_bringup.rst``, ``signoff_1.rst``,
-``signoff_2.rst``, ``drc_v0_m1.rst``, ``signoff_3.rst``, ``rtl_freeze.rst``.
+``signoff_2.rst``, ``drc_v0_m1.rst``, ``signoff_3.rst``, ``signoff_4.rst``,
+``rtl_freeze.rst``.

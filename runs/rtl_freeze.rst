@@ -26,14 +26,14 @@ Outline
 -------
 
 The floorplan sets the core from the synthesized area at 53% utilization,
-which gave 322.65 x 161.46 um. The routed block of the third sign-off run
-(``signoff_3.rst``, commit ``40599e6``) holds 10,961 um2 of standard cells
+which gave 322.65 x 161.46 um. The routed block of the fourth sign-off run
+(``signoff_4.rst``, commit ``254f2e8``) holds 10,703 um2 of standard cells
 (fill and decap excluded) and, with taps and the 17,556 um2 of the 20
-macros, 28,739 um2 in all, which is 55.2% of that core: repair, hold buffers
-and the clock tree added about 2 points. At 53% and 2:1 the same content
-needs a core of 54,225 um2. On the row and site grid that is 329.45 x
-164.70 um (610 rows of 0.27 um, 6,101 sites of 0.054 um), 52.96%, with a die
-of 333.77 x 169.02 um at the flow's margin of 2.16 um. The second sign-off
-run's layout (28,717 um2) gave the same outline. That is the outline we
-propose for the limits. The flow keeps its derivation from the netlist until
-the outline is locked.
+macros, 28,481 um2 in all, which is 54.7% of that core: repair, hold buffers
+and the clock tree added about 1.7 points. At 53% and 2:1 the same content
+needs a core of 53,738 um2. On the row and site grid that is 327.78 x
+163.89 um (607 rows of 0.27 um, 6,070 sites of 0.054 um), 53.02%, with a die
+of 332.10 x 168.21 um at the flow's margin of 2.16 um. That is the outline
+we propose for the limits. The third run's layout, with 3,908 more hold
+delay cells, gave 329.45 x 164.70 um. The flow keeps its derivation from the
+netlist until the outline is locked.

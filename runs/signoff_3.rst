@@ -95,7 +95,7 @@ What the run leaves open
   -0.2 ps), so the cause is where the chain crosses branches of the tree,
   not skew. The chains are stitched by location before the tree exists;
   stitching again by clock leaf after the tree would save most of these
-  cells. It has not been tried.
+  cells. The fourth run does that (``signoff_4.rst``).
 * The DRC deck ran on a fifth of the die. The full deck over the whole die
   has not been run (``drc_v0_m1.rst`` gives its cost).
 * The macros have abstract views: their timing (typical only, derated by
