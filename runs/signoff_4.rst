@@ -53,7 +53,8 @@ IR drop, VSS / VDD         2.63% / 2.52%          2.63% / 2.52%
 The setup slack at SS fell by 36 ps. The worst path is no longer the
 ``rx_data`` input but the error sum of the blend unit,
 ``u_blend/g_lane[1].error_q[1]`` to ``u_blend/error_lanes_q[13]``, a chain of
-20 full adders that the third run had met with about 70 ps to spare. Nothing
+20 full adders that had more than 74 ps to spare in the flow's final report
+of the third run's layout. Nothing
 in the restitching touches that path: it changes only scan inputs and the
 delay cells on them, and with them the legalization after the tree and the
 repair that follows. We take the loss as the run-to-run spread of repair on
