@@ -185,7 +185,11 @@ Floorplan
 The outline is about 2:1. Utilization means the area of standard cells, taps
 and macros over the core area. Until RTL freeze the core is provisional, about
 304 x 152 um, from about 7,000 um2 of cells and 17,550 um2 of macros at 53%.
-The outline is then fixed from the measured area.
+The outline is then fixed from the measured area. At RTL freeze the routed
+content, 28,481 um2 of cells, taps and macros, gives a core of 327.78 x
+163.89 um and a die of 332.10 x 168.21 um (``runs/rtl_freeze.rst``), which
+is proposed for the limits. Until the limits hold it, the flow sizes the core
+from the synthesized area at 53%, which gives 322.65 x 161.46 um.
 
 Macros keep their R0 or MY orientation, so their M4 pins stay on a vertical
 edge and escape horizontally. The reference and warp banks stand in one band
