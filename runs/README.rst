@@ -14,7 +14,7 @@ sign-off 2             4a46cc5 sign-off    -1,650    -           +7.4       0   
 V0/M1 check, scratch   cbda7bb route       +27.9     -           +7.6       0         0 (V0, M1)   bottom layer M1 against M2
 sign-off 3             40599e6 sign-off    +73.5     0           +7.5       0         0            69,667 cells, 10,961 um2
 sign-off 4             254f2e8 sign-off    +37.4     0           +7.2       0         0            65,763 cells, 10,703 um2
-DRC, four more draws   254f2e8 drc         -         -           -          -         0            layout of sign-off 4, about 47% of the die seen
+DRC, seven more draws  254f2e8 drc         -         -           -          -         0            layout of sign-off 4, about 54% of the die seen
 =====================  ======  ==========  ========  ==========  =========  ========  ===========  ====================================
 
 Sign-off 2 missed only in shift mode (``scan_out[7]`` under a crossing bound);

@@ -3,10 +3,10 @@ DRC on more of the die
 
 The sign-off DRC runs the kit's deck on 113 of the die's 561 windows, and
 ``--seed`` draws other windows. On the layout of the fourth sign-off run
-(commit ``254f2e8``, ``signoff_4.rst``) we ran the ``drc`` group alone four
+(commit ``254f2e8``, ``signoff_4.rst``) we ran the ``drc`` group alone seven
 more times, ``signoff run signoff/seam_aligner.toml --only drc --seed N``
-with N = 2 on 8 cores (20 minutes) and N = 3, 4 and 5 side by side on 5 cores
-each (37 minutes). Each run is a partial run, not a sign-off.
+with N = 2 on 8 cores (20 minutes), then N = 3, 4 and 5, and N = 6, 7 and 8,
+three side by side on 5 cores each (36 to 37 minutes). Each run is a partial run, not a sign-off.
 
 =============  =============  =====================  ==========================
 draw           judged         stock-rule markers     result
@@ -16,6 +16,9 @@ seed 2         0              61,160                 pass
 seed 3         0              59,351                 pass
 seed 4         0              58,625                 pass
 seed 5         0              59,285                 pass
+seed 6         0              59,421                 pass
+seed 7         0              60,266                 pass
+seed 8         0              60,769                 pass
 =============  =============  =====================  ==========================
 
 The stock-rule markers fall in the same 14 rules in every draw (for the
@@ -26,9 +29,10 @@ break them too.
 
 How much of the die the five draws saw: sign-off does not list its windows,
 so we placed each window's clip on a grid of 33 x 17 windows by the centre
-of its V2 shapes. The five draws fall on 262 distinct grid places of 561,
-about 47% of the die, against 113, or 20%, for one draw. The draws overlap
-more than independent uniform draws would (those would reach about 380), so
-more seeds add less each time. The mapping to the grid is our own estimate.
+of its V2 shapes. The first five draws fall on 262 distinct grid places of
+561 and all eight on 304, about 54% of the die, against 113, or 20%, for one
+draw. The draws overlap more than independent uniform draws would (eight of
+those would reach about 470), so more seeds add less each time: the last
+three added 42 places. The mapping to the grid is our own estimate.
 
 Not run: the deck on the remaining windows, and the whole die in one run.

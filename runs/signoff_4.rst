@@ -99,8 +99,8 @@ Excerpt of the report::
 Still open
 ----------
 
-* The DRC deck ran on a fifth of the die; four more draws on this layout
-  (``drc_sample.rst``) bring that to about 47%, and the rest has not been
+* The DRC deck ran on a fifth of the die; seven more draws on this layout
+  (``drc_sample.rst``) bring that to about 54%, and the rest has not been
   run.
 * The macros' timing, power and the IR drop resting on them are estimates.
 * 1,033 compare points of the blend lanes are matched to the RTL by random
