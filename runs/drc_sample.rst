@@ -6,7 +6,8 @@ The sign-off DRC runs the kit's deck on 113 of the die's 561 windows, and
 (commit ``254f2e8``, ``signoff_4.rst``) we ran the ``drc`` group alone seven
 more times, ``signoff run signoff/seam_aligner.toml --only drc --seed N``
 with N = 2 on 8 cores (20 minutes), then N = 3, 4 and 5, and N = 6, 7 and 8,
-three side by side on 5 cores each (36 to 37 minutes). Each run is a partial run, not a sign-off.
+three side by side on 5 cores each (36 to 37 minutes). Each run is a
+partial run, not a sign-off.
 
 =============  =============  =====================  ==========================
 draw           judged         stock-rule markers     result
@@ -21,7 +22,8 @@ seed 7         0              60,266                 pass
 seed 8         0              60,769                 pass
 =============  =============  =====================  ==========================
 
-The stock-rule markers fall in the same 14 rules in every draw (for the
+The stock-rule markers fall in the same 14 rules in every draw but seed 7,
+which has no GATE.S.1 marker and so 13 (for the
 sign-off run: V4.M5.AUX.2 16,132, V7.M8.AUX.2 13,552, V5.M6.AUX.2 9,630,
 V2.M3.AUX.2 6,444, M1.S.2 5,414, LIG.S.4-5 5,408, M4.S.5 1,875 and seven
 rules under 600), which the command does not judge because stock blocks
