@@ -70,3 +70,10 @@ max = 10000
 [[goal]]
 figure = "bench_bist_cycles"
 max = 20000
+
+# Outline, fixed at RTL freeze: cells, taps and macros at 53% utilization of a
+# 2:1 core of 327.78 x 163.89 um, in a die of 332.10 x 168.21 um
+[[goal]]
+figure = "die_area_um2"
+min = 55800
+max = 55930
