@@ -4,6 +4,9 @@ FLOW_THREADS ?= 8
 
 SYNTH := gatesyn
 PNR := laypnr -exit -no_splash -threads $(FLOW_THREADS)
+
+# Procedures that the layout stages call for the tool's own options
+export FLOW_HOOKS := tools/hooks.tcl
 SIM := poppy sim
 EQUIV := eqcheck
 
