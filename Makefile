@@ -17,7 +17,7 @@ export FLOW_THREADS
 export NETLIST := $(BUILD_DIR)/1_synth.v
 
 .PHONY: all synth floorplan place cts route final views early equiv check-netlist power-sources signoff ci picture \
-	check-floorplan check-floorplan-bad clean FORCE
+	check-floorplan check-floorplan-routed check-floorplan-bad clean FORCE
 all: final
 
 include tools/scan.mk tools/equiv.mk
@@ -89,26 +89,38 @@ route: $(BUILD_DIR)/8_detail_route.odb
 final: $(BUILD_DIR)/10_final.gds
 views: $(BUILD_DIR)/views/.done
 
-# The floorplan check reads the placed DEF, the stitching's chain report and
-# the layout settings. Each bad case must fail, with its reason in the log.
-check_inputs = CHECK_DEF=$(1)/4_scan.def CHECK_CHAINS=$(1)/4_scan_chains.txt CHECK_SETUP=$(2)
-BAD_CASES := tests/cases/floorplan_bad tests/cases/floorplan_no_chains
+# The floorplan check reads a DEF, the stitching's chain report and the
+# layout settings: the placed block in CI, the routed one before sign-off.
+# Each bad case must fail with the message in its expect.txt.
+check_inputs = CHECK_DEF=$(1) CHECK_CHAINS=$(2) CHECK_SETUP=$(3)
+BAD_CASES := tests/cases/floorplan_bad tests/cases/floorplan_no_chains tests/cases/floorplan_utilization \
+	tests/cases/floorplan_aspect
+
+define floorplan_check
+	$(call check_inputs,$(1),$(2),flow/$(BLOCK)/setup.tcl) $(call run_layout_script,scripts/check_floorplan.tcl) \
+	  > $(BUILD_DIR)/logs/$(3).log 2>&1 || { grep "FAIL\|Error" $(BUILD_DIR)/logs/$(3).log; exit 1; }
+	@grep "^utilisation\|^core\|^scan chains\|check_floorplan" $(BUILD_DIR)/logs/$(3).log
+endef
 
 check-floorplan: place
-	$(call check_inputs,$(BUILD_DIR),flow/$(BLOCK)/setup.tcl) $(call run_layout_script,scripts/check_floorplan.tcl) \
-	  > $(BUILD_DIR)/logs/check_floorplan.log 2>&1 || { grep "FAIL\|Error" $(BUILD_DIR)/logs/check_floorplan.log; exit 1; }
-	@grep "^utilisation\|^core\|^scan chains\|check_floorplan" $(BUILD_DIR)/logs/check_floorplan.log
+	$(call floorplan_check,$(BUILD_DIR)/4_scan.def,$(BUILD_DIR)/4_scan_chains.txt,check_floorplan)
 	$(MAKE) --no-print-directory check-floorplan-bad
+
+check-floorplan-routed: $(BUILD_DIR)/10_final.odb
+	$(call floorplan_check,$(BUILD_DIR)/10_final.def,$(BUILD_DIR)/6_cts_scan_chains.txt,check_floorplan_routed)
 
 check-floorplan-bad:
 	@mkdir -p $(BUILD_DIR)/logs
 	@for case in $(BAD_CASES); do \
 	  log=$(BUILD_DIR)/logs/$$(basename $$case).log; \
-	  if $(call check_inputs,$$case,$$case/layout_settings.tcl) $(call run_layout_script,scripts/check_floorplan.tcl) \
-	      > $$log 2>&1; then \
+	  if $(call check_inputs,$$case/4_scan.def,$$case/4_scan_chains.txt,$$case/layout_settings.tcl) \
+	      $(call run_layout_script,scripts/check_floorplan.tcl) > $$log 2>&1; then \
 	    echo "check_floorplan passed the bad case $$case"; exit 1; \
 	  fi; \
-	  grep "^FAIL\|^Error" $$log; \
+	  if ! grep -qF -f $$case/expect.txt $$log; then \
+	    echo "check_floorplan failed $$case without the expected message: $$(cat $$case/expect.txt)"; exit 1; \
+	  fi; \
+	  grep -F -f $$case/expect.txt $$log | head -1; \
 	  echo "check_floorplan rejects $$case, as it must"; \
 	done
 
@@ -164,7 +176,7 @@ ci:
 
 # The project's own checks on the routed block first, then the whole
 # sign-off run; the clock-tree report is for the run record.
-signoff: views check-floorplan
+signoff: views check-floorplan check-floorplan-routed
 	$(MAKE) --no-print-directory check-netlist CHECK_NETLIST=$(BUILD_DIR)/final.v
 	$(MAKE) --no-print-directory scan-shift-check SCAN_NETLIST=$(BUILD_DIR)/final.v \
 	  SCAN_CHAINS=$(BUILD_DIR)/6_cts_scan_chains.txt SCAN_BUILD=$(BUILD_DIR)/scan

@@ -183,13 +183,23 @@ Floorplan
 ---------
 
 The outline is about 2:1. Utilization means the area of standard cells, taps
-and macros over the core area. Until RTL freeze the core is provisional, about
-304 x 152 um, from about 7,000 um2 of cells and 17,550 um2 of macros at 53%.
-The outline is then fixed from the measured area. At RTL freeze the routed
-content, 28,481 um2 of cells, taps and macros, gives a core of 327.78 x
-163.89 um and a die of 332.10 x 168.21 um (``runs/rtl_freeze.rst``), which
-is proposed for the limits. Until the limits hold it, the flow sizes the core
-from the synthesized area at 53%, which gives 322.65 x 161.46 um.
+and macros over the core area. Until RTL freeze the core was provisional,
+about 304 x 152 um, from about 7,000 um2 of cells and 17,550 um2 of macros at
+53%. The outline was then fixed from the measured area. At RTL freeze the
+routed content, 28,481 um2 of cells, taps and macros, gave the fixed outline
+below at 53% (``runs/rtl_freeze.rst``).
+
+==========  ==========================================================
+item        size
+==========  ==========================================================
+core        327.78 x 163.89 um (6,070 sites of 0.054 um, 607 rows of 0.27 um)
+die         332.10 x 168.21 um, 55,862 um2, a 2.16 um margin on every side
+==========  ==========================================================
+
+The floorplan places the design into this outline and stops when cells, taps
+and macros would fill more than 60% of the core, so that a grown netlist is
+noticed rather than squeezed in. The floorplan check holds the placed and
+the routed block to 53 +/- 2% and an aspect ratio of 1.9 to 2.1.
 
 Macros keep their R0 or MY orientation, so their M4 pins stay on a vertical
 edge and escape horizontally. The reference and warp banks stand in one band

@@ -26,29 +26,41 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 
-# Utilisation: cells, taps and macros over the core
-set area 0
+# Utilization: cells, taps and macros over the core. Fill and decap cells
+# of a routed block take room that is free, so they are not counted.
+set cell_area 0
+set tap_area 0
+set macro_area 0
 set macros {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    set name [$master getName]
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
     if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
         lappend macros $inst
+    } elseif {[string match TAPCELL* $name]} {
+        set tap_area [expr {$tap_area + $area}]
+    } elseif {![string match FILLER* $name] && ![string match DECAP* $name]} {
+        set cell_area [expr {$cell_area + $area}]
     }
 }
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
-set utilisation [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
-puts [format "utilisation %.1f%% (target 53%% at RTL freeze)" $utilisation]
-if {[info exists ::env(RTL_FROZEN)] && abs($utilisation - 53.0) > 3.0} {
-    fail [format "utilisation %.1f%% is outside 53 +- 3%%" $utilisation]
+set core_area [expr {[$core dx] * double([$core dy])}]
+set utilisation [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
+set dbu2 [expr {double([$block getDbUnitsPerMicron]) ** 2}]
+puts [format "utilisation %.1f%% (cells %.0f, taps %.0f, macros %.0f um2; target 53%%)" $utilisation \
+          [expr {$cell_area / $dbu2}] [expr {$tap_area / $dbu2}] [expr {$macro_area / $dbu2}]]
+if {abs($utilisation - 53.0) > 2.0} {
+    fail [format "utilisation %.1f%% is outside 53 +- 2%%" $utilisation]
 }
 
-# Aspect ratio about 2:1
+# Aspect ratio 2:1
 set aspect [expr {$core_width / $core_height}]
 puts [format "core %.2f x %.2f um, aspect %.2f" $core_width $core_height $aspect]
-if {$aspect < 1.8 || $aspect > 2.2} {
-    fail [format "aspect ratio %.2f is not about 2:1" $aspect]
+if {$aspect < 1.9 || $aspect > 2.1} {
+    fail [format "aspect ratio %.2f is outside 1.9 to 2.1" $aspect]
 }
 
 # Macros: 20, turned R0 or MY only
@@ -168,8 +180,9 @@ if {[llength $reported] == 0} {
     error "check_floorplan: $chain_report has no chain section (lines 'chain N flops M ...')"
 }
 
-# A buffer on a chain, such as one at a scan port, is passed through when no
-# scan pin hangs on the net itself.
+# Buffers, hold cells and inverters on a chain, such as one at a scan port or
+# those that timing repair puts on a flop's output, are passed through when
+# no scan pin hangs on the net itself.
 proc next_load {net} {
     set buffers {}
     foreach term [$net getITerms] {
@@ -178,7 +191,7 @@ proc next_load {net} {
         if {$pin eq "SI" || ($pin eq "D" && [string match DLL* $master]) || ($pin eq "A" && [string match scan_out_gate_* [[$term getInst] getName]])} {
             return $term
         }
-        if {$pin eq "A" && [string match BUF* $master]} {
+        if {$pin eq "A" && [regexp {^(BUF|HB|INV)} $master]} {
             lappend buffers [$term getInst]
         }
     }
@@ -195,7 +208,7 @@ set lengths {}
 set chain 0
 while {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
     set loads [[$port getNet] getITerms]
-    while {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    while {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
         set inner [[[[lindex $loads 0] getInst] findITerm Y] getNet]
         set loads [lsearch -all -inline -not -exact [$inner getITerms] [[[lindex $loads 0] getInst] findITerm Y]]
     }

@@ -1,10 +1,14 @@
 include = ["signoff/seam_aligner.limits.toml", "signoff/seam_aligner.sources.toml"]
 design = "design.json"
 
+# The build folder under build/, so that another layout can be judged with -D build=NAME
+[vars]
+build = "seam_aligner"
+
 [files]
-synth = "build/seam_aligner/1_synth.v"
-def = "build/seam_aligner/10_final.def"
-gds = "build/seam_aligner/10_final.gds"
+synth = "build/$build/1_synth.v"
+def = "build/$build/10_final.def"
+gds = "build/$build/10_final.gds"
 
 # Modes: the functional paths, scan shift, and the BIST paths through the test multiplexers
 [[mode]]

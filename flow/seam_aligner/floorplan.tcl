@@ -15,12 +15,16 @@ proc snap_down {value step} { expr {floor($value / $step + 1e-6) * $step} }
 proc snap_up {value step} { expr {ceil($value / $step - 1e-6) * $step} }
 
 # Outline
-# The core follows the netlist: cell area, with every flip-flop counted as
-# the scan twin that replaces it, plus the macros and the taps, at 53%
-# utilisation and 2:1. This is the only place that sets the outline, and
-# when the RTL is frozen it fixes the outline for good.
-set utilisation 0.53
-set aspect 2.0
+# The outline is the specification's (Floorplan): fixed at RTL freeze from
+# the routed content at 53% utilization and 2:1, a core of 327.78 x 163.89 um
+# (6,070 sites by 607 rows) in a die with a 2.16 um margin. It is no longer
+# sized from the netlist. What the floorplan places is still measured, with
+# every flip-flop counted as the scan twin that replaces it, and a netlist
+# that fills more than 60% of the core stops here, so that growth is noticed
+# and not squeezed in.
+set core_width 327.78
+set core_height 163.89
+set utilisation_limit 0.60
 
 set cell_area 0.0
 set macro_area 0.0
@@ -37,14 +41,6 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-
-set tap_width [ord::dbu_to_microns [[[ord::get_db] findMaster $tap_cell] getWidth]]
-set tap_share [expr {$tap_width / $tap_distance}]
-set core_area [expr {($cell_area + $macro_area) / ($utilisation - $tap_share)}]
-set core_width [snap_up [expr {sqrt($core_area * $aspect)}] $site_width]
-set core_height [snap_up [expr {$core_area / $core_width}] $row_height]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-          $cell_area $macro_area $core_width $core_height]
 
 set die_width [expr {$core_width + 2 * $die_margin}]
 set die_height [expr {$core_height + 2 * $die_margin}]
@@ -184,6 +180,23 @@ place_pins -hor_layers M4 -ver_layers M5
 # beside a macro is too short for taps.
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $halo_x -halo_width_y $halo_y
+
+# Utilization of what the floorplan placed: cells (as scan twins), taps and
+# macros over the core
+set tap_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] eq $tap_cell} {
+        set tap_area [expr {$tap_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+}
+set placed_share [expr {($cell_area + $tap_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.0f um2, taps %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
+          $cell_area $tap_area $macro_area $core_width $core_height [expr {100 * $placed_share}]]
+if {$placed_share > $utilisation_limit} {
+    error [format "floorplan: cells, taps and macros fill %.1f%% of the fixed core, over %.0f%%; the netlist has grown" \
+               [expr {100 * $placed_share}] [expr {100 * $utilisation_limit}]]
+}
 
 # Power grid
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -1,0 +1,2 @@
+# Layers within the plan, so that only the outline is at fault
+set_routing_layers -signal M2-M7 -clock M4-M7
