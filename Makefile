@@ -7,7 +7,7 @@ BLOCK := seam_aligner
 BUILD_DIR ?= build/$(BLOCK)
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 SDC_FILE := constraints/$(BLOCK).sdc
-FLOW_SCRIPTS := $(sort $(wildcard flow/lib/*.tcl flow/$(BLOCK)/*.tcl))
+FLOW_SCRIPTS := $(sort $(wildcard flow/lib/*.tcl flow/$(BLOCK)/*.tcl)) $(FLOW_HOOKS)
 PYTHON_EXE ?= /opt/eda/bin/python
 
 export FLOW_BLOCK := $(BLOCK)
@@ -54,7 +54,8 @@ $(eval $(call layout_stage,5_detail_place,4_scan.odb))
 $(eval $(call layout_stage,6_cts,5_detail_place.odb))
 $(eval $(call layout_stage,7_global_route,6_cts.odb))
 $(eval $(call layout_stage,8_detail_route,7_global_route.odb))
-$(eval $(call layout_stage,9_fill,8_detail_route.odb))
+$(eval $(call layout_stage,9_hold_eco,8_detail_route.odb))
+$(eval $(call layout_stage,9_fill,9_hold_eco.odb))
 $(eval $(call layout_stage,10_final,9_fill.odb))
 
 # Netlist of the stitched placement, the last of the CI flow

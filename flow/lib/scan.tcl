@@ -400,6 +400,42 @@ proc remove_unloaded_buffers {net} {
     remove_unloaded_buffers $input
 }
 
+# The clock cells from the root down to a net's driver, joined into one key
+proc tree_path {net_name} {
+    set block [ord::get_db_block]
+    set net [$block findNet $net_name]
+    set path {}
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            }
+        }
+        if {$driver eq ""} break
+        set path [linsert $path 0 [$driver getName]]
+        set input ""
+        foreach term [$driver getITerms] {
+            if {[$term isInputSignal] && [[$term getMTerm] getName] in {A CLK}} {
+                set input [$term getNet]
+            }
+        }
+        if {$input eq "" || $input eq "NULL"} break
+        set net $input
+    }
+    join $path \x01
+}
+
+proc compare_tree_paths {left right} {
+    global tree_paths
+    foreach leaf [list $left $right] {
+        if {![info exists tree_paths($leaf)]} {
+            set tree_paths($leaf) [tree_path $leaf]
+        }
+    }
+    string compare $tree_paths($left) $tree_paths($right)
+}
+
 proc restitch_by_clock_leaf {chain_count report} {
     set block [ord::get_db_block]
 
@@ -468,8 +504,10 @@ proc restitch_by_clock_leaf {chain_count report} {
                 }
                 dict lappend members $leaf $inst
             }
+            # Leaves in the order of the tree, so that neighbours in the chain
+            # share as much of their clock path as they can
             set grouped {}
-            foreach leaf $leaves {
+            foreach leaf [lsort -command compare_tree_paths $leaves] {
                 lappend grouped {*}[dict get $members $leaf]
             }
             incr hops_after [expr {[llength $leaves] - 1}]

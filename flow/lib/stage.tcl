@@ -9,6 +9,9 @@ foreach library {checks fences scan} {
     source $flow_dir/lib/$library.tcl
 }
 
+# Procedures for the layout tool's own options (tools/)
+source $::env(FLOW_HOOKS)
+
 # Instance name without the escapes that the database keeps (g_seam[2].u_slice/u_ref)
 proc plain_name {inst} {
     string map {\\ {}} [$inst getName]

@@ -3,9 +3,9 @@
 set block [ord::get_db_block]
 
 # Macro clock pins
-# The tree builder would give the 20 macros a tree of their own and clock
+# The tree builder would put the 20 macros on the register tree and clock
 # them well ahead of the registers. Their clock pins leave the clock net for
-# the build and are hung on the register tree afterwards.
+# the build and get a branch of their own afterwards.
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -43,102 +43,108 @@ foreach clock {clk pclk} {
 }
 
 # Macro branch
-# Each macro's clock pin joins the tree net near it whose arrival at the slow
-# corner is closest to 60 ps before the registers' mean. The read data gets
-# that time, and the 1,800 macro inputs need fewer hold buffers.
-proc late_arrival {pin} {
+# The 20 macro clock pins get a tree of their own, rooted beside the root
+# buffer of clk and fed from the clock port's net through a chain of delay
+# buffers. The chain sets the branch's insertion ahead of the registers' mean
+# at the slow corner, and the branch's own skew is bounded, so that every
+# macro leads by about 60 ps once routed: the read data gets that time, and
+# the 1,800 macro inputs need fewer hold buffers. Tapping register tree nets
+# near each macro instead spread the pins over 100 ps, or loaded the trunk
+# and slowed the registers below it. Arrivals are taken midway between early
+# and late, as the registers' mean is. The lead is aimed at 50 ps on the
+# placement estimate, because routing took the branch another 9 to 14 ps
+# ahead of the registers in trial layouts.
+set macro_lead 50.0
+
+proc midway_arrival {pin} {
     with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
-    if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
-        return ""
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "clock: no arrival of clk at [get_full_name $pin]"
     }
-    return $late
+    return [expr {($early + $late) / 2.0}]
 }
 
-set ::clock_tree_built 1
-estimate_parasitics -placement
-set target [expr {[mean_clock_arrival clk slow] - 60.0}]
-set candidates {}
-set level [list [[$block findBTerm clk] getNet]]
-while {[llength $level] > 0} {
-    set next {}
-    foreach net $level {
-        foreach term [$net getITerms] {
-            set inst [$term getInst]
-            if {[$term isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-                set output [$inst findITerm Y]
-                set arrival [late_arrival [get_pins [$inst getName]/Y]]
-                if {$arrival ne ""} {
-                    lappend candidates [$output getNet] $inst $arrival
-                }
-                lappend next [$output getNet]
-            }
-        }
+set root_net ""
+set port_net [[$block findBTerm clk] getNet]
+foreach term [$port_net getITerms] {
+    if {[$term isInputSignal] && [string match BUF* [[[$term getInst] getMaster] getName]]} {
+        set root_buffer [$term getInst]
+        set root_net [[$root_buffer findITerm Y] getNet]
     }
-    set level $next
 }
-
-# Each macro gets a buffer of its own beside its clock pin, fed from an
-# ungated tree net close by. The search starts 20 um around the pin and
-# widens until it holds a few nets, because a long wire on the buffer's input
-# does not speed up at the fast corner as the cells do.
-proc pick_tree_net {candidates x y aim} {
-    for {set reach 20.0} {1} {set reach [expr {2 * $reach}]} {
-        set near {}
-        foreach {tree_net driver arrival} $candidates {
-            lassign [$driver getLocation] bx by
-            if {[ord::dbu_to_microns [expr {abs($bx - $x) + abs($by - $y)}]] <= $reach} {
-                lappend near $tree_net $arrival
-            }
-        }
-        if {[llength $near] >= 6} break
-    }
-    set nearest ""
-    set best 0
-    foreach {tree_net arrival} $near {
-        if {$nearest eq "" || abs($arrival - $aim) < $best} {
-            set nearest $tree_net
-            set best [expr {abs($arrival - $aim)}]
-        }
-    }
-    return [list $nearest [dict get $near $nearest]]
+if {$root_net eq ""} {
+    error "clock: the clk port drives no root buffer"
 }
+lassign [$root_buffer getLocation] root_x root_y
 
-set branches {}
+set macro_net [odb::dbNet_create $block macro_clock_net]
+$macro_net setSigType CLOCK
 foreach {pin net} $macro_clock_pins {
-    set box [$pin getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set index [expr {[llength $branches] / 4}]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] macro_clock_buffer_$index]
-    set branch_net [odb::dbNet_create $block macro_clock_net_$index]
-    $branch_net setSigType CLOCK
-    [$buffer findITerm Y] connect $branch_net
-    $pin connect $branch_net
-    $buffer setLocation $x [expr {$y - [ord::microns_to_dbu 1.0]}]
-    $buffer setPlacementStatus PLACED
-    lappend branches $pin $buffer $x $y
+    $pin connect $macro_net
 }
+set feed [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] macro_clock_feed]
+[$feed findITerm A] connect $port_net
+[$feed findITerm Y] connect $macro_net
+$feed setLocation $root_x $root_y
+$feed setPlacementStatus PLACED
 global_connect
 
-# The first pass guesses 20 ps for the buffer and its wire, and the second
-# takes what the first one measured for each macro.
-set overheads [dict create]
-foreach {pin buffer x y} $branches {
-    dict set overheads $pin 20.0
-}
-for {set pass 0} {$pass < 2} {incr pass} {
-    set fed [dict create]
-    foreach {pin buffer x y} $branches {
-        lassign [pick_tree_net $candidates $x $y [expr {$target - [dict get $overheads $pin]}]] tree_net arrival
-        [$buffer findITerm A] connect $tree_net
-        dict set fed $pin $arrival
+clock_tree_synthesis -clk_nets macro_clock_net -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+    -max_skew 30 -max_slew 40 -distance_between_buffers 80 \
+    -sink_clustering_size 2 -sink_clustering_max_diameter 40 -apply_ndr none
+
+# Delay chain between the clock port's net and the branch's feed, mended over a few
+# passes at the delay that each buffer was seen to give
+set ::clock_tree_built 1
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set delays {}
+set step 20.0
+set last ""
+for {set pass 0} {$pass < 5} {incr pass} {
+    set net $port_net
+    foreach delay $delays {
+        [$delay findITerm A] connect $net
+        set net [[$delay findITerm Y] getNet]
     }
+    [$feed findITerm A] connect $net
+    global_connect
     estimate_parasitics -placement
+
+    set target [expr {[mean_clock_arrival clk slow] - $macro_lead}]
     set arrivals {}
-    foreach {pin buffer x y} $branches {
-        set arrival [late_arrival [get_pins [[$pin getInst] getName]/clk]]
-        dict set overheads $pin [expr {$arrival - [dict get $fed $pin]}]
-        lappend arrivals [format %.0f $arrival]
+    foreach {pin net} $macro_clock_pins {
+        lappend arrivals [midway_arrival [get_pins [[$pin getInst] getName]/clk]]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    puts [format "clock: pass %d, %d delay buffers, macro clock pins arrive at %.0f to %.0f ps, mean %.1f, aimed at %.1f" \
+              $pass [llength $delays] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean $target]
+    if {$last ne "" && [llength $delays] != [lindex $last 1]} {
+        set seen [expr {($mean - [lindex $last 0]) / ([llength $delays] - [lindex $last 1])}]
+        if {$seen > 5.0} {
+            set step $seen
+        }
+    }
+    set last [list $mean [llength $delays]]
+    set count [expr {int(round(($target - $mean) / $step))}]
+    if {$count == 0} break
+    if {$count < 0 && [llength $delays] == 0} {
+        error [format "clock: the macro branch arrives %.0f ps late with no delay buffers" [expr {$mean - $target}]]
+    }
+    for {} {$count > 0} {incr count -1} {
+        set name macro_clock_delay_[llength $delays]
+        set delay [odb::dbInst_create $block $delay_master $name]
+        set output [odb::dbNet_create $block ${name}_net]
+        $output setSigType CLOCK
+        [$delay findITerm Y] connect $output
+        $delay setLocation $root_x $root_y
+        $delay setPlacementStatus PLACED
+        lappend delays $delay
+    }
+    for {} {$count < 0 && [llength $delays] > 0} {incr count} {
+        set delay [lindex $delays end]
+        set output [[$delay findITerm Y] getNet]
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $output
+        set delays [lrange $delays 0 end-1]
     }
 }
-puts [format "clock: macro clock pins arrive at %s ps, aimed at %.0f" [join $arrivals {, }] $target]

@@ -10,6 +10,19 @@ repair_design
 # from a placement that meets the clock
 repair_timing -setup
 
+# The setup repair pads hold as well, against ideal clocks and the macros'
+# 50 ps hold time, which the tree and the macro branch change. Those cells go
+# again: hold is repaired once, on the built tree and routed wires.
+set early_hold {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold* [$inst getName]]} {
+        lappend early_hold [$inst getName]
+    }
+}
+if {[llength $early_hold] > 0} {
+    remove_buffers {*}$early_hold
+}
+
 adopt_fence_cells
 detailed_placement
 optimize_mirroring

@@ -15,15 +15,10 @@ estimate_parasitics -placement
 report_clock_skew -digits 1
 report_clock_latency -digits 1
 
-# Setup first, then hold with the delay cells. Shift is repaired for hold on
-# its own, since the scan paths and the reset pins there see the tester's
-# clocks. The global route stage repeats both.
+# Setup repair against the built tree. Hold is left to the global route
+# stage: repaired here as well, each repair kept its cells and padded ends
+# that met, and most of them were not needed once routed.
 repair_timing -setup
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 5
-read_constraints shift
-estimate_parasitics -placement
-repair_timing -hold -hold_margin 5
 
 # Repair puts no cell at an input port, and in shift the reset pins reach
 # their synchronizers about 40 ps too early against the mean arrival. Each
@@ -31,8 +26,6 @@ repair_timing -hold -hold_margin 5
 delay_input rst_n HB4xp67_ASAP7_75t_L 2
 delay_input presetn HB4xp67_ASAP7_75t_L 2
 global_connect
-read_constraints
-set_dont_use $hold_cells
 
 adopt_fence_cells
 detailed_placement

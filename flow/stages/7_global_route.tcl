@@ -12,12 +12,23 @@ global_route -congestion_report_file $report_dir/7_congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup
+
+# Setup is repaired to 50 ps here, the last repair, so that a long path's
+# sizes and Vt no longer depend on whether it dipped below zero at an
+# earlier estimate: a 20-adder sum in the blend unit ended at +37 ps in LVT
+# in one layout and +112 ps in SLVT in another of the same RTL.
+repair_timing -setup -setup_margin 50
+
+# Hold is repaired here only, once in each mode, to 2 ps beyond the 8 ps of
+# hold uncertainty that the constraints already carry. Ends that meet that
+# margin get no padding: padded, every narrow end took cells, 2,500 where
+# about 900 mend the ends that miss. Shift is repaired on its own, since the
+# scan paths and the reset pins there see the tester's clocks.
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 5
+repair_hold 2
 read_constraints shift
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 10
+repair_hold 2
 read_constraints
 set_dont_use $hold_cells
 

@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/../lib/stage.tcl
 set ::clock_tree_built 1
-load_stage 8_detail_route
+load_stage 9_hold_eco
 
 # SLVT cells need SLVT fillers beside them, so both flavours are offered.
 set filler_cells {}
