@@ -197,3 +197,114 @@ picture: $(BUILD_DIR)/10_final.def
 	  LAYOUT_HIDE="M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8 Pad" \
 	  openroad -exit -no_splash -threads 1 scripts/layout_picture.tcl > $(BUILD_DIR)/logs/picture.log 2>&1
 	convert $(BUILD_DIR)/layout.png -resize 720x doc/images/layout.png
+
+# Hold cells by class, global routing congestion and routed wire of the
+# routed block, then the bad cases of the readers, each of which must fail.
+# The target only reads the stage databases and never rebuilds the layout.
+HOLD_REPORTS ?= $(BUILD_DIR)/reports/closure
+HOLD_STAGES := 5_detail_place 6_cts 7_global_route 9_hold_eco
+HOLD_CASES := tests/cases/closure
+HOLD_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+hold_log = $(HOLD_REPORTS)/$(1).log 2>&1 || { tail -5 $(HOLD_REPORTS)/$(1).log; exit 1; }
+
+.PHONY: closure-hold
+closure-hold: $(BUILD_DIR)/10_final.def $(BUILD_DIR)/final.spef
+	@mkdir -p $(HOLD_REPORTS)
+	HOLD_DB=$(BUILD_DIR)/10_final.odb HOLD_PARASITICS=$(BUILD_DIR)/final.spef HOLD_TABLE=$(HOLD_REPORTS)/hold_cells.tsv \
+	  $(call run_layout_script,scripts/hold_cells.tcl) > $(call hold_log,hold_cells)
+	HOLD_DB=$(BUILD_DIR)/10_final.odb HOLD_ENDS=$(HOLD_REPORTS)/hold_ends.tsv \
+	  $(call run_layout_script,scripts/hold_without_cells.tcl) > $(call hold_log,hold_without_cells)
+	for stage in $(HOLD_STAGES); do \
+	  HOLD_DB=$(BUILD_DIR)/$$stage.odb HOLD_NAMES=$(HOLD_REPORTS)/hold_names_$$stage.txt \
+	    $(call run_layout_script,scripts/hold_cell_names.tcl) > $(call hold_log,hold_names_$$stage); \
+	done
+	python3 scripts/hold_classes.py --cells $(HOLD_REPORTS)/hold_cells.tsv --ends $(HOLD_REPORTS)/hold_ends.tsv \
+	  $(foreach stage,$(HOLD_STAGES),--stage $(stage)=$(HOLD_REPORTS)/hold_names_$(stage).txt) \
+	  --out $(HOLD_REPORTS)/hold_classes.txt
+	CONGESTION_DB=$(BUILD_DIR)/7_global_route.odb CONGESTION_GRID=$(HOLD_REPORTS)/congestion_grid.txt \
+	  $(call run_layout_script,scripts/congestion_grid.tcl) > $(call hold_log,congestion_grid)
+	python3 scripts/congestion_map.py --grid $(HOLD_REPORTS)/congestion_grid.txt --out $(HOLD_REPORTS)/congestion.txt \
+	  --png doc/images/congestion.png
+	python3 scripts/wire_by_layer.py --def $(BUILD_DIR)/10_final.def --tech-lef $(HOLD_TECH_LEF) \
+	  --out $(HOLD_REPORTS)/wire_by_layer.txt
+	@for case in "hold_classes.py --cells $(HOLD_CASES)/hold_cells_missing.tsv" \
+	    "congestion_map.py --grid $(HOLD_CASES)/grid_short.txt" \
+	    "wire_by_layer.py --def $(HOLD_CASES)/route_unparsed.def --tech-lef $(HOLD_TECH_LEF)"; do \
+	  if python3 scripts/$$case --out $(HOLD_REPORTS)/hold_bad_case.txt > $(HOLD_REPORTS)/hold_bad_case.log 2>&1; then \
+	    echo "closure-hold: scripts/$$case passed a bad case"; exit 1; \
+	  fi; \
+	  grep "^ERROR" $(HOLD_REPORTS)/hold_bad_case.log || { cat $(HOLD_REPORTS)/hold_bad_case.log; exit 1; }; \
+	  echo "closure-hold: scripts/$${case%% *} rejects its bad case, as it must"; \
+	done
+
+# Closure timing of the routed block, one session for each mode and corner,
+# then the tables. CLOSURE_BEFORE names the build folder of an earlier layout
+# for the before and after of the worst paths, and CLOSURE_SIGNOFF a sign-off
+# run whose worst slacks and parasitics are compared. Each bad case must fail
+# with its own message.
+CLOSURE_DIR ?= $(BUILD_DIR)/reports/closure
+CLOSURE_BEFORE ?=
+CLOSURE_SIGNOFF ?=
+CLOSURE_CASES := $(sort $(wildcard tests/cases/closure_timing/*/))
+
+closure_session = CLOSURE_LABEL=$(1) CLOSURE_MODE=$(2) CLOSURE_CORNER=$(3) CLOSURE_DB=$(4)/10_final.odb \
+	CLOSURE_SPEF=$(5) CLOSURE_SECTIONS="$(6)" CLOSURE_RECORDS=$(7).tsv \
+	$(call run_layout_script,scripts/closure_timing.tcl) > $(7).log 2>&1
+closure_records = CLOSURE_ENDPOINTS=$(CLOSURE_DIR)/records/after_func_SS.tsv \
+	$(call closure_session,$(1),$(2),$(3),$(4),$(5),$(6),$(CLOSURE_DIR)/records/$(1)_$(2)_$(3)) \
+	|| { grep "^Error" $(CLOSURE_DIR)/records/$(1)_$(2)_$(3).log; exit 1; }
+
+.PHONY: closure-timing
+closure-timing: $(BUILD_DIR)/final.spef
+	@rm -rf $(CLOSURE_DIR)/records $(CLOSURE_DIR)/cases && mkdir -p $(CLOSURE_DIR)/records $(CLOSURE_DIR)/cases
+	$(call closure_records,after,func,SS,$(BUILD_DIR),$<,macros receiver classes worst)
+	$(call closure_records,after,func,FF,$(BUILD_DIR),$<,macros receiver classes)
+	for mode in shift bist; do for corner in SS FF; do \
+	  $(call closure_records,after,$${mode},$${corner},$(BUILD_DIR),$<,classes); done; done
+	$(if $(CLOSURE_BEFORE),$(call closure_records,before,func,SS,$(CLOSURE_BEFORE),$(CLOSURE_BEFORE)/final.spef,endpoints))
+	$(if $(CLOSURE_SIGNOFF),for mode in func shift bist; do for corner in SS FF; do \
+	  $(call closure_records,signoff_spef,$${mode},$${corner},$(BUILD_DIR),$(CLOSURE_SIGNOFF)/parasitics/$${corner}.spef,classes); \
+	  done; done)
+	python3 scripts/closure_tables.py --records $(CLOSURE_DIR)/records --out $(CLOSURE_DIR) \
+	  $(if $(CLOSURE_SIGNOFF),--signoff $(CLOSURE_SIGNOFF)/report.json)
+	@test -n "$(CLOSURE_CASES)" || { echo "closure-timing: no bad cases in tests/cases/closure_timing"; exit 1; }
+	@for case in $(CLOSURE_CASES); do \
+	  log=$(CLOSURE_DIR)/cases/$$(basename $$case).log; \
+	  if python3 scripts/closure_tables.py --records $$case > $$log 2>&1; then \
+	    echo "closure_tables passed the bad case $$case"; exit 1; \
+	  fi; \
+	  grep -qF -f $$case/expect.txt $$log || { echo "closure_tables failed $$case without its message"; cat $$log; exit 1; }; \
+	  cat $$log; echo "closure_tables rejects $$case, as it must"; \
+	done
+	@if CLOSURE_ENDPOINTS=tests/cases/closure_timing/unknown_endpoint.tsv $(call closure_session,case,func,SS,$(BUILD_DIR),$<,endpoints,$(CLOSURE_DIR)/cases/unknown_endpoint); then \
+	  echo "closure_timing passed the bad case unknown_endpoint.tsv"; exit 1; \
+	fi; \
+	grep "^Error.*not found" $(CLOSURE_DIR)/cases/unknown_endpoint.log \
+	  || { echo "closure_timing failed unknown_endpoint.tsv without its message"; exit 1; }; \
+	echo "closure_timing rejects unknown_endpoint.tsv, as it must"
+
+# Picture of the units on the placed block, then the bad cases of its checks,
+# each of which must fail with its own message
+UNIT_PICTURE_DIR ?= build/picture_dev
+UNIT_PICTURE_CASES := $(sort $(wildcard tests/cases/unit_picture/*))
+
+.PHONY: unit-picture
+unit-picture: $(BUILD_DIR)/10_final.def scripts/unit_picture.py
+	@mkdir -p $(UNIT_PICTURE_DIR)
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/unit_picture.py --def $< --lef $(CELL_LEF) \
+	  --png doc/images/units.png > $(UNIT_PICTURE_DIR)/unit_picture.log 2>&1 \
+	  || { cat $(UNIT_PICTURE_DIR)/unit_picture.log; exit 1; }
+	@cat $(UNIT_PICTURE_DIR)/unit_picture.log
+	@test -n "$(UNIT_PICTURE_CASES)" || { echo "unit-picture: no bad cases in tests/cases/unit_picture"; exit 1; }
+	@for case in $(UNIT_PICTURE_CASES); do \
+	  name=$$(basename $$case); log=$(UNIT_PICTURE_DIR)/$$name.log; \
+	  if $(PYTHON_EXE) scripts/unit_picture.py --def $$case/10_final.def --lef $(CELL_LEF) \
+	      --png $(UNIT_PICTURE_DIR)/$$name.png > $$log 2>&1; then \
+	    echo "unit_picture passed the bad case $$case"; exit 1; \
+	  fi; \
+	  if ! grep -qF -f $$case/expect.txt $$log; then \
+	    echo "unit_picture failed $$case without the expected message: $$(cat $$case/expect.txt)"; exit 1; \
+	  fi; \
+	  grep -F -f $$case/expect.txt $$log | head -1; \
+	  echo "unit_picture rejects $$case, as it must"; \
+	done
