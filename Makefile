@@ -73,13 +73,112 @@ $(BUILD_DIR)/10_final.gds: $(BUILD_DIR)/10_final.odb flow/lib/merge_gds.py
 	$(PYTHON_EXE) flow/lib/merge_gds.py --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --def $(BUILD_DIR)/10_final.def --out $@ --lef $(CELL_LEF) --gds $(CELL_GDS)
 
-# Hand-off views, one session for each corner
-$(BUILD_DIR)/views/.done: $(BUILD_DIR)/10_final.gds flow/stages/11_views.tcl
-	@mkdir -p $(BUILD_DIR)/views
-	VIEW_CORNER=slow $(call run_stage,11_views)
-	VIEW_CORNER=fast $(call run_stage,11_views)
-	cp $(BUILD_DIR)/10_final.gds $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef $(SDC_FILE) $(BUILD_DIR)/views/
+# Hand-off views
+# A session for each mode writes its plain SDC with slow and fast loaded, then
+# a session for each corner writes its Liberty with that corner alone.
+VIEW_MODES := func shift bist
+VIEW_CORNERS := slow typical fast
+VIEW_DIR := $(BUILD_DIR)/views
+VIEW_INPUTS := flow/stages/11_sdc.tcl flow/stages/11_views.tcl flow/$(BLOCK)/setup.tcl scripts/sdc_record.tcl $(SDC_FILE)
+
+$(VIEW_DIR)/.done: $(BUILD_DIR)/10_final.gds $(VIEW_INPUTS)
+	rm -rf $(VIEW_DIR) $(BUILD_DIR)/reports/views
+	mkdir -p $(VIEW_DIR) $(BUILD_DIR)/reports/views
+	for mode in $(VIEW_MODES); do \
+	  VIEW_MODE=$$mode $(call run_stage,11_sdc); \
+	  cp $(BUILD_DIR)/logs/11_sdc.log $(BUILD_DIR)/logs/11_sdc_$$mode.log; \
+	done
+	for corner in $(VIEW_CORNERS); do \
+	  FLOW_CORNER=$$corner $(call run_stage,11_views); \
+	  cp $(BUILD_DIR)/logs/11_views.log $(BUILD_DIR)/logs/11_views_$$corner.log; \
+	done
+	cp $(BUILD_DIR)/10_final.gds $(VIEW_DIR)/$(BLOCK).gds
+	cp $(BUILD_DIR)/10_final.def $(VIEW_DIR)/$(BLOCK).def
+	cp $(BUILD_DIR)/final.v $(VIEW_DIR)/$(BLOCK).v
+	cp $(BUILD_DIR)/final.spef $(VIEW_DIR)/$(BLOCK).spef
+	cd $(VIEW_DIR) && sha256sum $(BLOCK)* > SHA256SUMS
 	touch $@
+
+# Read-back of the plain SDCs
+# Each is read in OpenSTA on the netlist view, one corner a session, and its
+# worst setup and hold must lie within READBACK_TOLERANCE_PS of a sign-off
+# run's. The parasitics and the flip-flop libraries default to that run's own,
+# so that only the constraints differ. The flow's extraction differs by up to
+# 8 ps at SS. The platform's SEQ libraries let no rising edge through a clock
+# gate whose SE is held high, which in shift leaves the gated registers
+# unclocked. Sign-off reads them with that arc made unconditional.
+SIGNOFF_REPORT ?= build/signoff/$(BLOCK)/report.json
+READBACK_SPEF_SS ?= $(dir $(SIGNOFF_REPORT))parasitics/SS.spef
+READBACK_SPEF_FF ?= $(dir $(SIGNOFF_REPORT))parasitics/FF.spef
+READBACK_SEQ_DIR ?= $(dir $(SIGNOFF_REPORT))liberty$(PLATFORM_DIR)/lib/NLDM
+READBACK_TOLERANCE_PS ?= 2
+READBACK_DIR := $(BUILD_DIR)/readback
+READBACK_CASES := tests/cases/views_readback
+
+.PHONY: check-views-timing check-views-timing-bad check-views-lef
+
+# $(1) mode, $(2) corner, $(3) SDC, $(4) output folder
+define readback
+	READBACK_CORNER=$(2) READBACK_NETLIST=$(VIEW_DIR)/$(BLOCK).v READBACK_SPEF=$(READBACK_SPEF_$(2)) \
+	  READBACK_SEQ_DIR=$(READBACK_SEQ_DIR) READBACK_SDC=$(3) READBACK_RESULT=$(4)/$(1)_$(2).txt READBACK_RECORD=$(4)/$(1)_$(2).rec \
+	  sta -no_splash -exit -threads $(FLOW_THREADS) scripts/sdc_readback.tcl > $(4)/$(1)_$(2).log 2>&1 \
+	  || { tail -5 $(4)/$(1)_$(2).log; exit 1; }
+	@grep "^sdc_readback:" $(4)/$(1)_$(2).log
+
+endef
+
+# $(1) name, $(2) exit code, $(3) text that the log must hold, $(4) command
+define expect_failure
+	@$(4) > $(BUILD_DIR)/logs/$(1).log 2>&1; status=$$?; \
+	  if [ $$status -ne $(2) ]; then cat $(BUILD_DIR)/logs/$(1).log; echo "$(1): exit $$status where $(2) was expected"; exit 1; fi; \
+	  if ! grep -qF -- "$(3)" $(BUILD_DIR)/logs/$(1).log; then echo "$(1): no '$(3)' in the log"; exit 1; fi; \
+	  grep -F -- "$(3)" $(BUILD_DIR)/logs/$(1).log | head -1; \
+	  echo "$(1): rejected with exit $(2), as it must"
+endef
+
+compare_readback = python3 scripts/compare_readback.py --source-records $(BUILD_DIR)/reports/views \
+	--tolerance-ps $(READBACK_TOLERANCE_PS)
+
+check-views-timing: views
+	rm -rf $(READBACK_DIR)
+	mkdir -p $(READBACK_DIR) $(BUILD_DIR)/logs
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,SS FF,\
+	  $(call readback,$(mode),$(corner),$(VIEW_DIR)/$(BLOCK)_$(mode).sdc,$(READBACK_DIR))))
+	$(compare_readback) --report $(SIGNOFF_REPORT) --results $(READBACK_DIR) > $(READBACK_DIR)/table.txt; \
+	  status=$$?; cat $(READBACK_DIR)/table.txt; exit $$status
+	$(MAKE) --no-print-directory check-views-timing-bad
+
+# A report without one figure, and a plain func SDC with rx_valid 50 ps late,
+# read at FF, where rx_valid starts the worst setup path
+check-views-timing-bad:
+	$(call expect_failure,readback_missing_figure,1,has no figure hold_slack_func_FF_ns,\
+	  $(compare_readback) --report $(READBACK_CASES)/report_without_hold_func_FF.json --results $(READBACK_DIR))
+	mkdir -p $(READBACK_DIR)/rx_valid_late
+	sed -f $(READBACK_CASES)/rx_valid_late.sed $(VIEW_DIR)/$(BLOCK)_func.sdc > $(READBACK_DIR)/rx_valid_late/$(BLOCK)_func.sdc
+	@if cmp -s $(VIEW_DIR)/$(BLOCK)_func.sdc $(READBACK_DIR)/rx_valid_late/$(BLOCK)_func.sdc; then \
+	  echo "rx_valid_late.sed changed nothing in $(VIEW_DIR)/$(BLOCK)_func.sdc"; exit 1; fi
+	$(call readback,func,FF,$(READBACK_DIR)/rx_valid_late/$(BLOCK)_func.sdc,$(READBACK_DIR)/rx_valid_late)
+	$(call expect_failure,readback_rx_valid_late,1,FAIL setup func FF differs by,\
+	  $(compare_readback) --report $(SIGNOFF_REPORT) --results $(READBACK_DIR)/rx_valid_late --modes func --corners FF)
+	@grep -F "only in the plain SDC" $(BUILD_DIR)/logs/readback_rx_valid_late.log
+
+# The LEF abstract against the routed DEF and the pin plan, then the bad
+# cases, each with the exit code and the messages it must give
+LEF_CASES := tests/cases/lef_abstract
+
+check-views-lef: views
+	python3 scripts/check_lef.py --lef $(VIEW_DIR)/$(BLOCK).lef --def $(VIEW_DIR)/$(BLOCK).def
+	python3 scripts/check_lef.py --lef $(LEF_CASES)/good.lef --def $(LEF_CASES)/block.def
+	@mkdir -p $(BUILD_DIR)/logs
+	@for case in moved_pin:1 wrong_ports:1 unparsed:2; do \
+	  name=$${case%:*}; code=$${case#*:}; log=$(BUILD_DIR)/logs/check_lef_$$name.log; \
+	  python3 scripts/check_lef.py --lef $(LEF_CASES)/$$name.lef --def $(LEF_CASES)/block.def > $$log 2>&1; status=$$?; \
+	  if [ $$status -ne $$code ]; then cat $$log; echo "check_lef: exit $$status on $$name.lef, where $$code was expected"; exit 1; fi; \
+	  while read -r line; do \
+	    grep -qxF -- "$$line" $$log || { cat $$log; echo "check_lef: no '$$line' for $$name.lef"; exit 1; }; \
+	  done < $(LEF_CASES)/$$name.expect; \
+	  cat $$log; echo "check_lef rejects $$name.lef, as it must"; \
+	done
 
 # Targets
 synth: $(BUILD_DIR)/1_synth.v

@@ -82,3 +82,16 @@ scheme = "qualified"
 from = ["u_bist.bist_result"]
 gated_by = ["u_bist.bist_ack"]
 reason = "the BIST result is held while the BIST acknowledge is high, and the bridge takes it only after its synchronized acknowledge"
+
+# Each committed hand-off view in handoff/ equals the one that make views has just built
+[[rebuilt]]
+committed = "handoff/seam_aligner.lef"
+built = "build/$build/views/seam_aligner.lef"
+
+[[rebuilt]]
+committed = "handoff/seam_aligner_*.lib"
+built = "build/$build/views/seam_aligner_*.lib"
+
+[[rebuilt]]
+committed = "handoff/seam_aligner_*.sdc"
+built = "build/$build/views/seam_aligner_*.sdc"

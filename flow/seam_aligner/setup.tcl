@@ -14,10 +14,22 @@ if {[[ord::get_db] getTech] eq "NULL"} {
 
 # Corners
 # Slow is SS at 0.63 V and 100 C, fast is FF. The macros have a typical view
-# only, which both corners read, and the SDC derates it by 10%.
-define_corners slow fast
+# only, which every corner reads, and the SDC derates it by 10%.
+# FLOW_CORNER (slow, typical or fast) loads that corner alone. A timing view
+# must be written in such a session, because with several corners loaded the
+# fast view takes the slow clock-to-output times.
+set corner_processes {slow SS typical TT fast FF}
+set corners {slow fast}
+if {[info exists ::env(FLOW_CORNER)]} {
+    set corners $::env(FLOW_CORNER)
+    if {[llength $corners] != 1 || ![dict exists $corner_processes $corners]} {
+        error "setup: FLOW_CORNER is '$corners', not one of slow, typical and fast"
+    }
+}
+define_corners {*}$corners
 set families {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
-foreach {corner process} {slow SS fast FF} {
+foreach corner $corners {
+    set process [dict get $corner_processes $corner]
     foreach vt {LVT SLVT} {
         foreach {family version} $families {
             read_liberty -corner $corner [lindex [glob $libs/asap7sc7p5t_${family}_${vt}_${process}_nldm_${version}.lib*] 0]
