@@ -275,15 +275,19 @@ ci:
 	@echo "ci: passed in $$(($$(date +%s) - $(CI_START))) s"
 
 # The project's own checks on the routed block first, then the whole
-# sign-off run; the clock-tree report is for the run record.
-signoff: views check-floorplan check-floorplan-routed
+# sign-off run, and last the read-back of the plain SDCs against that run;
+# the clock-tree report is for the run record.
+SIGNOFF_OUT ?= build/signoff/$(BLOCK)
+
+signoff: views check-floorplan check-floorplan-routed check-views-lef
 	$(MAKE) --no-print-directory check-netlist CHECK_NETLIST=$(BUILD_DIR)/final.v
 	$(MAKE) --no-print-directory scan-shift-check SCAN_NETLIST=$(BUILD_DIR)/final.v \
 	  SCAN_CHAINS=$(BUILD_DIR)/6_cts_scan_chains.txt SCAN_BUILD=$(BUILD_DIR)/scan
 	$(MAKE) --no-print-directory reset-x-check CHECKS_BUILD=$(BUILD_DIR)/checks
 	CLOCK_DEF=$(BUILD_DIR)/10_final.def SPEF_SLOW=$(BUILD_DIR)/final.spef SPEF_FAST=$(BUILD_DIR)/final.spef \
 	  $(call run_layout_script,scripts/report_clock_tree.tcl) > $(BUILD_DIR)/reports/clock_tree.txt
-	signoff run signoff/$(BLOCK).toml -j $(FLOW_THREADS) $(SIGNOFF_ARGS)
+	signoff run signoff/$(BLOCK).toml -j $(FLOW_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory check-views-timing SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json
 
 clean:
 	rm -rf $(BUILD_DIR)
@@ -384,7 +388,7 @@ closure-timing: $(BUILD_DIR)/final.spef
 
 # Picture of the units on the placed block, then the bad cases of its checks,
 # each of which must fail with its own message
-UNIT_PICTURE_DIR ?= build/picture_dev
+UNIT_PICTURE_DIR ?= $(BUILD_DIR)/reports/unit_picture
 UNIT_PICTURE_CASES := $(sort $(wildcard tests/cases/unit_picture/*))
 
 .PHONY: unit-picture

@@ -225,14 +225,32 @@ FIFO are at the east edge, and the APB bridge, registers and BIST controller on
 the south edge beside the pyramid row and their pins. The receiver pins sit on
 the west edge, the ISP pins on the east edge, and the rest on the south edge.
 
+The placed block below shows each unit's cells in its own colour, drawn by
+``make unit-picture`` (``scripts/unit_picture.py``) from the release layout.
+Synthesis writes the netlist flat, so only registers, clock gates and test
+multiplexers keep their unit's name. The script gives each other gate the
+unit of the cells that it drives. The receiver's first stage stands at the
+west edge beside its pins: 46 of its 55 port registers lie within 21 um of
+their pins, and the rest up to 96 um in, ``rx_valid`` and ``rx_ready`` among
+them (``runs/closure.rst``, C5). The engine fills the middle
+band between the macro band and the pyramid row and the west half down to
+the pyramid builder. The solver, a third of the engine's area, sits in the
+south-east beside the APB bridge and the BIST controller, and gain, blend and
+the output FIFO are at the east edge next to the ISP pins.
+
+.. image:: images/units.png
+   :width: 700
+   :alt: placed cells coloured by unit: receiver, engine, solver, pyramid builder, slices, blend and FIFO, APB and BIST
+
 The power grid uses M1 rails, M5 and M6 straps, and M8 and M9 for the mesh,
 with M5 straps across each macro to join its M4 rails. Signals are routed on M2 to M7, inside the specification's M1 to M7, and M1 carries the rails and the cells' own pins.
 The static IR drop is judged with 4 mW per 256 x 128 and 2.5 mW per 256 x 64
 macro, and source points at the chip's bumps, modelled as 16 um pads on a
 50 um pitch per rail. Clock trees are built with a bounded skew, and the
-macros' clock pins hang on their own branch about 60 ps ahead of the
-registers, to spare hold buffers on the 1,800 macro inputs and give the read
-path its time. LVT is the default. SLVT is used only where a path needs it and
+macros' clock pins hang on a tree of their own about 60 ps ahead of the
+registers at SS, to spare hold buffers on the 1,800 macro inputs and give the
+read path its time. A delay chain between the clock port and that tree sets
+its lead. LVT is the default. SLVT is used only where a path needs it and
 stays under 25% of cells, counted by a project script.
 
 Budgets

@@ -4,26 +4,28 @@ Runs
 One row per run that decided something. Slacks are the worst over every mode
 and corner that the run timed; a dash is a figure the run did not produce.
 
-=====================  ======  ==========  ========  ==========  =========  ========  ===========  ====================================
-run                    commit  stage       WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC          cells, area
-=====================  ======  ==========  ========  ==========  =========  ========  ===========  ====================================
-first synthesis        de2dc82 synthesis   -6 (est)  -           -          -         -            58,171 cells, 26,008 um2 with macros
-flow bring-up, run 3   e6a6376 route       +55.8     0           +7.4       0         0 (router)   72,253 placed cells
-sign-off 1             b06d0af sign-off    +55.8     0           +7.4       0         not run      71,375 cells, 11,060 um2
-sign-off 2             4a46cc5 sign-off    -1,650    -           +7.4       0         1 marker     70,236 cells, 10,940 um2
-V0/M1 check, scratch   cbda7bb route       +27.9     -           +7.6       0         0 (V0, M1)   bottom layer M1 against M2
-sign-off 3             40599e6 sign-off    +73.5     0           +7.5       0         0            69,667 cells, 10,961 um2
-sign-off 4             254f2e8 sign-off    +37.4     0           +7.2       0         0            65,763 cells, 10,703 um2
-DRC, seven more draws  254f2e8 drc         -         -           -          -         0            layout of sign-off 4, about 54% of the die seen
-=====================  ======  ==========  ========  ==========  =========  ========  ===========  ====================================
+=====================  =======  =========  ========  ========  =========  ========  ==========  ===============================================
+run                    commit   stage      WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC         cells, area
+=====================  =======  =========  ========  ========  =========  ========  ==========  ===============================================
+first synthesis        de2dc82  synthesis  -6 (est)  -         -          -         -           58,171 cells, 26,008 um2 with macros
+flow bring-up, run 3   e6a6376  route      +55.8     0         +7.4       0         0 (router)  72,253 placed cells
+sign-off 1             b06d0af  sign-off   +55.8     0         +7.4       0         not run     71,375 cells, 11,060 um2
+sign-off 2             4a46cc5  sign-off   -1,650    -         +7.4       0         1 marker    70,236 cells, 10,940 um2
+V0/M1 check, scratch   cbda7bb  route      +27.9     -         +7.6       0         0 (V0, M1)  bottom layer M1 against M2
+sign-off 3             40599e6  sign-off   +73.5     0         +7.5       0         0           69,667 cells, 10,961 um2
+sign-off 4             254f2e8  sign-off   +37.4     0         +7.2       0         0           65,763 cells, 10,703 um2
+DRC, seven more draws  254f2e8  drc        -         -         -          -         0           layout of sign-off 4, about 54% of the die seen
+sign-off 5, closure    7452b5d  sign-off   +76.1     0         +1.1       0         0           64,561 cells, 10,664 um2, fixed outline
+=====================  =======  =========  ========  ========  =========  ========  ==========  ===============================================
 
 Sign-off 2 missed only in shift mode (``scan_out[7]`` under a crossing bound);
 its functional setup slack was +39.7 ps. The V0/M1 row is a scratch layout,
-with slacks from the flow's final stage. Sign-off runs 3 and 4 are SIGNOFF
+with slacks from the flow's final stage. Sign-off runs 3 to 5 are SIGNOFF
 PASS; run 4 restitches the scan chains by clock leaf after the tree, which
-took 3,908 hold delay cells out, and ``signoff.csv`` holds the figures that
-it recorded.
+took 3,908 hold delay cells out. Run 5 is the closure at the fixed outline,
+with the macros' own clock tree and hold repaired once, and
+``signoff.csv`` holds the figures that it recorded.
 
 Records: ``first_synthesis.rst``, ``flow_bringup.rst``, ``signoff_1.rst``,
 ``signoff_2.rst``, ``drc_v0_m1.rst``, ``signoff_3.rst``, ``signoff_4.rst``,
-``drc_sample.rst``, ``rtl_freeze.rst``.
+``drc_sample.rst``, ``rtl_freeze.rst``, ``closure.rst``.

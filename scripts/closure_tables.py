@@ -30,7 +30,7 @@ TOLERANCE_PS = 0.002
 
 # The SDC's mean arrival counts the macros' clock pins in as well, which
 # moves it by about 0.1 ps here, so only a larger gap stops the tables.
-HELPER_TOLERANCE_PS = 1.0
+BUDGET_MEAN_TOLERANCE_PS = 1.0
 
 RECEIVER_GROUPS = (("rx_valid", r"rx_valid$"), ("rx_data", r"rx_data\["), ("rx_seam", r"rx_seam\["),
                    ("rx_side", r"rx_side$"), ("rx_last", r"rx_last$"), ("rx_ready", r"rx_ready$"))
@@ -108,10 +108,10 @@ def check_sections(session):
     records = session["records"]
     sections = session["sections"]
     if "macros" in sections:
-        for clock, own, count, helper in require(session, "mean"):
-            if abs(own - helper) > HELPER_TOLERANCE_PS:
+        for clock, own, count, budget_mean in require(session, "mean"):
+            if abs(own - budget_mean) > BUDGET_MEAN_TOLERANCE_PS:
                 raise CheckError(f"{session['path']}: the mean arrival of {clock}, {own:.2f} ps, differs from the "
-                                 f"{helper:.2f} ps that the port budgets count from")
+                                 f"{budget_mean:.2f} ps that the port budgets count from")
         macros = [fields[0] for fields in require(session, "macro")]
         for name in macros:
             checks = sorted(fields[1] for fields in records["macro_slack"] if fields[0] == name)
