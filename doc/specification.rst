@@ -242,7 +242,7 @@ the output FIFO are at the east edge next to the ISP pins.
    :width: 700
    :alt: placed cells coloured by unit: receiver, engine, solver, pyramid builder, slices, blend and FIFO, APB and BIST
 
-The power grid uses M1 rails, M5 and M6 straps, and M8 and M9 for the mesh,
+The power grid uses M1 and M2 rails, M5, M6 and M7 straps, and M8 and M9 for the mesh,
 with M5 straps across each macro to join its M4 rails. Signals are routed on M2 to M7, inside the specification's M1 to M7, and M1 carries the rails and the cells' own pins.
 The static IR drop is judged with 4 mW per 256 x 128 and 2.5 mW per 256 x 64
 macro, and source points at the chip's bumps, modelled as 16 um pads on a
@@ -256,16 +256,29 @@ stays under 25% of cells, counted by a project script.
 Budgets
 -------
 
-=================  ================================================================
-item               plan
-=================  ================================================================
-placed cells       about 51,000 (engine about 30,000, slices 9,000, the rest 12,000)
-registers          about 10,000, so about 1,250 per scan chain
-macros             20, 17,550 um2
-power              about 60 mW in macros and 40 mW in logic at 1 GHz (estimate)
-IR drop            3% per rail
-clock              skew at the port registers within 30 ps of the mean, insertion about 300 ps at SS
-=================  ================================================================
+The first estimate is the plan's figure. Beside it stand the figures of the
+release run (``runs/release_1.0.rst``). Power and IR drop rest on the
+macros' abstract views, so both columns hold estimates there.
+
+=================  =======================================================  ==============================================================
+item               first estimate                                           release run
+=================  =======================================================  ==============================================================
+placed cells       about 51,000 (engine about 30,000, slices 9,000,         64,561 in the routed block, 62,167 after detailed placement
+                   the rest 12,000)
+registers          about 10,000, so about 1,250 per scan chain              14,272, in 8 chains of 1,784 flops
+macros             20, 17,550 um2                                           20, 17,556 um2
+power              about 60 mW in macros and 40 mW in logic at 1 GHz        113.9 mW in macros and 20.4 mW in logic, on the workload at TT
+                   (estimate)                                               (estimate)
+IR drop            3% per rail                                              VDD 2.58% (18.1 mV), VSS 2.71% (18.9 mV) (estimate)
+clock skew         port registers within 30 ps of the mean                  port registers within 11.5 ps of the mean at SS, in func
+clock insertion    about 300 ps at SS                                       349.5 ps at SS, the registers' mean
+=================  =======================================================  ==============================================================
+
+The first estimate of the size assumed three lanes. Three lanes take up to
+9,540 cycles per line against the budget of 9,500 (``runs/first_synthesis.rst``),
+so the design needs ``LANES`` = 4, and its planned size is corrected to what
+four lanes need: about 57,500 cells at synthesis and 64,600 placed in the
+routed block.
 
 Port budgets count from the mean clock arrival at the registers, so the clock
 tree's insertion does not come out of them. For the receiver link, 650 ps of
