@@ -30,6 +30,23 @@ minutes. Verdict::
     SIGNOFF PASS seam_aligner: 29 passed; not applicable: frozen, antenna,
     levels, faults, record
 
+Lines of the report::
+
+    PASS  rebuilt      7 of 7 items passed, 2 s
+    PASS  equiv        6 of 6 items passed, 608 s
+    PASS  lvs          7 of 7 items passed, 695 s
+    PASS  slack        54 of 54 items passed, 1594 s
+      setup/func/SS | 0.076084 ns (at least 0), rx_valid to u_receiver/in_valid_q$_SDFF_PP0_/D
+      hold/func/FF | 0.001053 ns (at least 0), u_blend/g_lane[3].reference_q[8]$_DFF_P_/QN
+                     to u_blend/g_lane[3].product_reference_q[8]$_DFF_P_/D
+    PASS  ir           2 of 2 items passed, 2107 s
+      drop/VSS | 2.705 % (at most 3), 18.9 mV at g_seam[3].u_slice/u_pyr/u_macro
+    PASS  clocks       24 of 24 items passed, 2484 s
+    PASS  drc          3 of 3 items passed, 2844 s
+      note: the deck ran on 116 of the die's 578 windows; --seed draws others
+    PASS  goals        4 of 4 items passed, 0 s
+      die_area_um2/min | 55863 (at least 55800)
+
 The ``rebuilt`` check passed on the seven files of ``handoff/`` and the goal
 on ``die_area_um2`` with 55,863 um2. ``runs/signoff.csv`` holds the figures
 that this run recorded. The read-back of the plain SDCs against this run is
