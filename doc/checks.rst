@@ -788,7 +788,8 @@ synthesized netlist. The LEF and read-back checks were run by hand on its
 views against that run's sign-off figures, and the unit picture on its
 routed DEF. The second is the fixed outline that ``make final`` builds at
 commit ``7452b5d`` (run record *Closure at the fixed outline*), on which
-``make signoff`` ran the project's checks.
+``make signoff`` ran the project's checks, and the release run (run record
+*Release 1.0*) the LEF check and the read-back on the same layout.
 
 ==================  ===========================================  ===========================================
 check               fourth sign-off run                          fixed outline
@@ -811,13 +812,13 @@ floorplan           not run                                      placed block 52
 scan shift          routed netlist, 14,272 scan flops, 8 of 8    the same
                     chains of 1,784 flops shift, 28,680 bits
                     compared without error
-LEF abstract        305 pins match the ports, 303 signal pins    not run
-                    on the pin plan, 326.97 x 165.78 um, M8
-                    and M9 obstructed over the whole block
-SDC read-back       6 of 6 modes and corners within 2 ps,        not run
-                    constraints equal
-unit picture        0 of 65,763 standard cells outside the       not run
-                    units and the buffer class
+LEF abstract        305 pins match the ports, 303 signal pins    305 pins match, 303 on the pin plan,
+                    on the pin plan, 326.97 x 165.78 um, M8      332.10 x 168.21 um, M8 and M9 obstructed
+                    and M9 obstructed over the whole block       over the whole block
+SDC read-back       6 of 6 modes and corners within 2 ps,        6 of 6 within 2 ps of the release run
+                    constraints equal                            (1.58 ps at most), constraints equal
+unit picture        0 of 65,763 standard cells outside the       2 of 64,561 standard cells outside the
+                    units and the buffer class                   units and the buffer class
 ==================  ===========================================  ===========================================
 
 The read-back of the fourth run's plain SDCs, against sign-off's figures, in
