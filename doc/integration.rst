@@ -287,8 +287,8 @@ its own domain. Each is sampled by a two-flop synchronizer clocked by its
 domain's clock, and every register behind it has a synchronous reset, so
 the clock must run while the reset is low. Each pin must be held low for at
 least four cycles of its own clock. At power-up both pins are held low
-together, with both clocks running, and they may be released in either
-order. Later, either domain may be reset alone, with the effects given in
+together, with both clocks running, and released together, as the
+testbench does. Later, either domain may be reset alone, with the effects given in
 :doc:`interface` (Resets). A reset of one domain shows at the other in
 these ways:
 
