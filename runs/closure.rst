@@ -193,34 +193,35 @@ Routing took the branch 9 to 14 ps further ahead in trial layouts (c5, c6),
 so 50 at placement lands near 60 once routed. The register tree is not
 touched. In this layout the chain holds one buffer.
 
-Arrival of each macro pin at SS, midway, against the registers' mean
-(344.9 ps at SS, 207.3 ps at FF), with the worst setup slack in and out of
-the macro at SS and hold into it at FF (flow; macro timing is an estimate):
+Arrival of each macro pin at SS and FF, midway, and its lead on the
+registers' mean (344.9 ps at SS, 207.3 ps at FF), with the worst setup slack
+in and out of the macro at SS and hold into it at FF, in ps (flow; macro
+timing is an estimate):
 
-=========================  =======  =======  ========  =========  ========
-macro                      SS lead  FF lead  setup in  setup out  hold in
-=========================  =======  =======  ========  =========  ========
-``g_seam[0]`` ref          +55.9    +29.5    +615.9    +713.6     +1.6
-``g_seam[0]`` even         +53.6    +26.7    +570.9    +700.7     +1.5
-``g_seam[0]`` odd          +59.7    +29.8    +497.3    +719.6     +3.2
-``g_seam[0]`` pyr          +56.1    +30.5    +599.7    +730.3     +5.0
-``g_seam[1]`` ref          +57.0    +30.7    +519.7    +709.0     +1.7
-``g_seam[1]`` even         +54.2    +27.2    +528.0    +720.8     +4.4
-``g_seam[1]`` odd          +62.9    +32.2    +602.1    +724.8     +6.3
-``g_seam[1]`` pyr          +56.6    +31.0    +601.7    +723.8     +6.3
-``g_seam[2]`` ref          +50.6    +28.1    +512.5    +718.7     +7.1
-``g_seam[2]`` even         +47.4    +24.1    +503.9    +712.4     +7.0
-``g_seam[2]`` odd          +68.0    +35.3    +580.7    +730.1     +10.5
-``g_seam[2]`` pyr          +52.4    +28.5    +584.0    +708.4     +3.2
-``g_seam[3]`` ref          +57.9    +33.2    +599.4    +712.1     +5.0
-``g_seam[3]`` even         +54.7    +29.5    +587.4    +718.0     +8.5
-``g_seam[3]`` odd          +69.4    +39.9    +542.5    +737.7     +13.4
-``g_seam[3]`` pyr          +52.3    +28.3    +593.9    +706.6     +2.4
-``g_seam[4]`` ref          +58.7    +34.2    +541.9    +715.0     +2.6
-``g_seam[4]`` even         +56.5    +31.4    +564.3    +705.7     +1.1
-``g_seam[4]`` odd          +62.4    +35.3    +573.2    +724.7     +3.1
-``g_seam[4]`` pyr          +55.5    +33.9    +595.2    +709.9     +1.5
-=========================  =======  =======  ========  =========  ========
+=========================  ==========  =======  ==========  =======  ========  =========  =======
+macro                      SS arrival  SS lead  FF arrival  FF lead  setup in  setup out  hold in
+=========================  ==========  =======  ==========  =======  ========  =========  =======
+``g_seam[0]`` ref          289.0       +55.9    177.8       +29.5    +615.9    +713.6     +1.6
+``g_seam[0]`` even         291.4       +53.6    180.6       +26.7    +570.9    +700.7     +1.5
+``g_seam[0]`` odd          285.3       +59.7    177.6       +29.8    +497.3    +719.6     +3.2
+``g_seam[0]`` pyr          288.8       +56.1    176.9       +30.5    +599.7    +730.3     +5.0
+``g_seam[1]`` ref          287.9       +57.0    176.6       +30.7    +519.7    +709.0     +1.7
+``g_seam[1]`` even         290.8       +54.2    180.2       +27.2    +528.0    +720.8     +4.4
+``g_seam[1]`` odd          282.0       +62.9    175.1       +32.2    +602.1    +724.8     +6.3
+``g_seam[1]`` pyr          288.3       +56.6    176.4       +31.0    +601.7    +723.8     +6.3
+``g_seam[2]`` ref          294.3       +50.6    179.2       +28.1    +512.5    +718.7     +7.1
+``g_seam[2]`` even         297.5       +47.4    183.2       +24.1    +503.9    +712.4     +7.0
+``g_seam[2]`` odd          277.0       +68.0    172.0       +35.3    +580.7    +730.1     +10.5
+``g_seam[2]`` pyr          292.5       +52.4    178.9       +28.5    +584.0    +708.4     +3.2
+``g_seam[3]`` ref          287.0       +57.9    174.1       +33.2    +599.4    +712.1     +5.0
+``g_seam[3]`` even         290.3       +54.7    177.9       +29.5    +587.4    +718.0     +8.5
+``g_seam[3]`` odd          275.6       +69.4    167.4       +39.9    +542.5    +737.7     +13.4
+``g_seam[3]`` pyr          292.7       +52.3    179.0       +28.3    +593.9    +706.6     +2.4
+``g_seam[4]`` ref          286.2       +58.7    173.2       +34.2    +541.9    +715.0     +2.6
+``g_seam[4]`` even         288.4       +56.5    176.0       +31.4    +564.3    +705.7     +1.1
+``g_seam[4]`` odd          282.5       +62.4    172.0       +35.3    +573.2    +724.7     +3.1
+``g_seam[4]`` pyr          289.4       +55.5    173.4       +33.9    +595.2    +709.9     +1.5
+=========================  ==========  =======  ==========  =======  ========  =========  =======
 
 ================  ==============================  ==============================
 lead              before                          after
