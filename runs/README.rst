@@ -16,6 +16,8 @@ sign-off 3             40599e6  sign-off   +73.5     0         +7.5       0     
 sign-off 4             254f2e8  sign-off   +37.4     0         +7.2       0         0           65,763 cells, 10,703 um2
 DRC, seven more draws  254f2e8  drc        -         -         -          -         0           layout of sign-off 4, about 54% of the die seen
 sign-off 5, closure    7452b5d  sign-off   +76.1     0         +1.1       0         0           64,561 cells, 10,664 um2, fixed outline
+release 1.0            4f06a49  sign-off   +76.1     0         +1.1       0         0           fresh clone, --release, figures equal to run 5
+DRC, six more draws    4f06a49  drc        -         -         -          -         0           release layout, about 51% of the die seen
 =====================  =======  =========  ========  ========  =========  ========  ==========  ===============================================
 
 Sign-off 2 missed only in shift mode (``scan_out[7]`` under a crossing bound);
@@ -28,4 +30,4 @@ with the macros' own clock tree and hold repaired once, and
 
 Records: ``first_synthesis.rst``, ``flow_bringup.rst``, ``signoff_1.rst``,
 ``signoff_2.rst``, ``drc_v0_m1.rst``, ``signoff_3.rst``, ``signoff_4.rst``,
-``drc_sample.rst``, ``rtl_freeze.rst``, ``closure.rst``.
+``drc_sample.rst``, ``rtl_freeze.rst``, ``closure.rst``, ``release_1.0.rst``.

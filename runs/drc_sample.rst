@@ -38,3 +38,31 @@ those would reach about 470), so more seeds add less each time: the last
 three added 42 places. The mapping to the grid is our own estimate.
 
 Not run: the deck on the remaining windows, and the whole die in one run.
+
+Release layout
+--------------
+
+The fixed outline has 578 windows (34 x 17). On the release layout (commit
+``4f06a49``, ``release_1.0.rst``), whose sign-off run drew 116 of them, we
+ran the ``drc`` group alone six more times, ``--seed`` 2 to 7, three side by
+side on 5 cores each (30 to 31 minutes a draw).
+
+=============  ======  ==================  ======
+draw           judged  stock-rule markers  result
+=============  ======  ==================  ======
+sign-off run   0       61,387              pass
+seed 2         0       61,279              pass
+seed 3         0       61,131              pass
+seed 4         0       61,268              pass
+seed 5         0       62,074              pass
+seed 6         0       62,408              pass
+seed 7         0       62,894              pass
+=============  ======  ==================  ======
+
+The stock-rule markers lie in 14 rules in every draw but seed 7, which has
+13. Placed on the grid in the same way as above, the seven draws fall on
+293 distinct places of 578, about 51% of the die. Seeds 2 and 4 put two of
+their windows on one place each, which is the limit of our mapping.
+
+Not run: the deck on the remaining windows of the release layout, and the
+whole die in one run.

@@ -173,8 +173,10 @@ a fresh clone with an empty ``HOME`` at ``3e1ba86``, which differs from
 The README's Status opens with Release 1.0, this commit and the table of
 targets against the run.
 
-What is still open is in the README's Open list: the DRC windows that
-sign-off samples (116 of 578), the typical-only macro views, hold at FF
+Six more draws of the ``drc`` group alone on this layout found no judged
+marker, and with the release run's draw they saw about 51% of the die
+(``drc_sample.rst``). What is still open is in the README's Open list: the
+DRC windows that no draw has reached, the typical-only macro views, hold at FF
 within 2 ps of zero by design, the hold cells at the macro inputs, three
 surviving mutants, and random rather than proven equivalence of 1,026
 compare points of the blend lanes.
