@@ -294,6 +294,52 @@ clean:
 
 FORCE:
 
+# Release 1.1, seam hold
+# The patches in eco/seam_hold/ apply to a copy of the release 1.0 sources
+# under build/seam_hold/src, which the hold configuration and the ECO read.
+# The copy is made again whenever the content of a source or patch changes.
+HOLD_DIR := build/seam_hold
+HOLD_SRC := $(HOLD_DIR)/src
+HOLD_PATCHES := $(sort $(wildcard eco/seam_hold/*.patch))
+HOLD_COPIED := rtl tb model tests/cases design.json
+HOLD_RTL_FILES = $(sort $(wildcard $(HOLD_SRC)/rtl/*.v))
+
+.PHONY: hold-sources hold-synth
+
+$(HOLD_SRC)/.inputs: FORCE
+	@mkdir -p $(HOLD_SRC)
+	@find $(HOLD_COPIED) -type f | LC_ALL=C sort | xargs sha256sum | cat - $(HOLD_PATCHES) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(HOLD_SRC)/.done: $(HOLD_SRC)/.inputs $(HOLD_PATCHES)
+	find $(HOLD_SRC) -mindepth 1 -maxdepth 1 ! -name .inputs -exec rm -rf {} +
+	mkdir -p $(HOLD_SRC)/tests
+	cp -r rtl tb model design.json $(HOLD_SRC)/
+	cp -r tests/cases $(HOLD_SRC)/tests/
+	for patch in $(HOLD_PATCHES); do \
+	  patch -d $(HOLD_SRC) -p1 --quiet --no-backup-if-mismatch --forward < $$patch || exit 1; \
+	done
+	touch $@
+
+hold-sources: $(HOLD_SRC)/.done
+
+# Synthesis of the patched RTL, the netlist that the ECO copies its cones from
+$(HOLD_DIR)/.1_synth.inputs: $(HOLD_SRC)/.done FORCE
+	@mkdir -p $(HOLD_DIR)/logs $(HOLD_DIR)/reports
+	@sha256sum $(HOLD_RTL_FILES) tools/synth.tcl $(SDC_FILE) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(HOLD_DIR)/1_synth.v: $(HOLD_DIR)/.1_synth.inputs
+	$(call run_synth,$(HOLD_DIR),$(HOLD_RTL_FILES))
+
+hold-synth: $(HOLD_DIR)/1_synth.v
+
+# ECO patch stage (eco_1_patch)
+
+# ECO spares and scan stage (eco_2_spares)
+
+# ECO repair, route, hold, fill, final stages and the views of 1.1
+
 # Layout picture for the README, from the final DEF with fill, all metal hidden
 picture: $(BUILD_DIR)/10_final.def
 	QT_QPA_PLATFORM=offscreen LAYOUT_WIDTH=1600 LAYOUT_DEF=$< LAYOUT_PNG=$(BUILD_DIR)/layout.png \
