@@ -115,14 +115,14 @@ centre line ``n - 16`` of the window.
 The record holds the final displacement of the line and the gain and offset
 used for its blend:
 
-=======  =====  =================================================
-bits     field  format
-=======  =====  =================================================
-15:0     dx     signed, 1/256 pixel along the row, -4096 to 4095
-31:16    dy     signed, 1/256 line across lines, -1792 to 1792
-47:32    gain   unsigned, 4096 is 1.0
-63:48    offset signed, in 12-bit pixel units
-=======  =====  =================================================
+=======  ======  =================================================
+bits     field   format
+=======  ======  =================================================
+15:0     dx      signed, 1/256 pixel along the row, -4096 to 4095
+31:16    dy      signed, 1/256 line across lines, -1792 to 1792
+47:32    gain    unsigned, 4096 is 1.0
+63:48    offset  signed, in 12-bit pixel units
+=======  ======  =================================================
 
 Line budget
 ~~~~~~~~~~~
@@ -245,44 +245,92 @@ is ignored without error, and a write-only register reads 0. Starting a BIST
 run clears ``done``, ``aborted`` and the fail flags, so they read 0 while it
 runs.
 
-=======================  =====  ======  ====  ============================================
-register                 addr   side    acc   fields
-=======================  =====  ======  ====  ============================================
-``ID``                   0x000  APB     RO    ``0x5EA1_0100``
-``BIST_CONTROL``         0x004  APB     WO    bit 0 ``start`` (write 1 to start; reads 0)
-``BIST_STATUS``          0x008  APB     RO    bit 0 ``done``, bit 1 ``busy``, bit 2 ``aborted``, bit 3 ``any_fail``
-``BIST_FAIL``            0x00C  APB     RO    bits 19:0 fail flags of the last run
-``STATUS``               0x010  core    RO    bit 0 ``order_error`` (sticky), bit 1 ``filled`` (44 lines in), bits 31:16 lines since reset or BIST, saturating at 65535
-``STATUS_CLEAR``         0x014  core    WO    bit 0 clears ``order_error``
-``INIT_DISPLACEMENT(s)`` 0x100  core    RW    bits 15:0 ``dx``, 31:16 ``dy``; reset 0
-                         + 16s
-``INIT_GAIN_OFFSET(s)``  0x104  core    RW    bits 15:0 ``gain``, 31:16 ``offset``; reset gain 4096, offset 0
-                         + 16s
-``DISPLACEMENT(s)``      0x108  core    RO    current ``dx``, ``dy`` of seam ``s``
-                         + 16s
-``GAIN_OFFSET(s)``       0x10C  core    RO    current ``gain``, ``offset`` of seam ``s``
-                         + 16s
-=======================  =====  ======  ====  ============================================
+========================  =====  ======  ====  ============================================
+register                  addr   side    acc   fields
+========================  =====  ======  ====  ============================================
+``ID``                    0x000  APB     RO    ``0x5EA1_0110`` (release 1.0: ``0x5EA1_0100``)
+``BIST_CONTROL``          0x004  APB     WO    bit 0 ``start`` (write 1 to start; reads 0)
+``BIST_STATUS``           0x008  APB     RO    bit 0 ``done``, bit 1 ``busy``, bit 2 ``aborted``, bit 3 ``any_fail``
+``BIST_FAIL``             0x00C  APB     RO    bits 19:0 fail flags of the last run
+``STATUS``                0x010  core    RO    bit 0 ``order_error`` (sticky), bit 1 ``filled`` (44 lines in), bits 31:16 lines since reset or BIST, saturating at 65535
+``STATUS_CLEAR``          0x014  core    WO    bit 0 clears ``order_error``
+``SEAM_HOLD``             0x018  core    RW    bits 4:0 ``hold``, one bit per seam; reset 0 by the core reset only
+``INIT_DISPLACEMENT(s)``  0x100  core    RW    bits 15:0 ``dx``, 31:16 ``dy``; reset 0
+                          + 16s
+``INIT_GAIN_OFFSET(s)``   0x104  core    RW    bits 15:0 ``gain``, 31:16 ``offset``; reset gain 4096, offset 0
+                          + 16s
+``DISPLACEMENT(s)``       0x108  core    RO    current ``dx``, ``dy`` of seam ``s``
+                          + 16s
+``GAIN_OFFSET(s)``        0x10C  core    RO    current ``gain``, ``offset`` of seam ``s``
+                          + 16s
+========================  =====  ======  ====  ============================================
 
 ``s`` runs from 0 to 4. ``INIT_*`` values outside the displacement range are
 clamped when they are loaded. The core loads a seam's state from its
-``INIT_*`` registers whenever fewer than 44 lines are in, so a write takes
+``INIT_*`` registers whenever fewer than 44 lines are in, unless its
+``SEAM_HOLD`` bit is set, so a write takes
 effect for the next refill and has no effect on a seam that is already
 estimating. ``DISPLACEMENT``
 and ``GAIN_OFFSET`` read the state that the next line of the seam starts from.
 
+Seam hold
+---------
+
+``SEAM_HOLD`` lets firmware keep a seam at a fixed alignment. Factory
+calibration uses it to blend at a displacement that it has programmed, and
+firmware sets it on scenes without texture to keep the last good estimate.
+Bits 31:5 read 0 and ignore writes. The register is cleared by the core
+reset and kept by an APB reset alone.
+
+The engine samples seam ``s``'s bit once, when it starts that seam's line,
+and the sampled bit stays with the line, so a line is never half held. A held
+line runs every iteration as usual and takes exactly the cycles of any other
+line, but
+
+* its strips are warped and blended at the seam's held displacement,
+* its record reports the held ``gain``, ``offset``, ``dx`` and ``dy``,
+* the gain-offset tracker is not stepped, and
+* the seam's displacement, gain and offset are not updated.
+
+The held values are the seam's state at that line's start, which
+``DISPLACEMENT(s)`` and ``GAIN_OFFSET(s)`` read. A bit written while the
+seam's line is in flight takes effect at the seam's next line start. A seam
+released from hold resumes from the held values at its next line.
+
+A refill after a core reset or a BIST run loads ``INIT_*`` only into seams
+whose bit is clear, so a held seam keeps its values across a BIST run. A bit
+set while the refill runs stops it for that seam from the next cycle, and the
+seam keeps the values loaded so far.
+
+To blend a seam at a programmed displacement, firmware
+
+1. writes ``INIT_DISPLACEMENT(s)`` and ``INIT_GAIN_OFFSET(s)`` with the bit
+   clear, during a refill (after a core reset or a BIST run),
+2. reads ``DISPLACEMENT(s)`` and ``GAIN_OFFSET(s)`` back until they show the
+   values, clamped as ``INIT_*`` always is, and
+3. sets the bit before the first estimated line, that is before
+   ``STATUS.filled`` rises.
+
+Every line of the seam is then blended at exactly those values until the bit
+is cleared.
+
 Requests that meet
 ------------------
 
-=============================================  ===============================================
-case                                           outcome
-=============================================  ===============================================
-receiver write and engine read, one macro      cannot happen (schedule); write wins
-builder and engine, one pyramid bank           cannot happen (builder runs on another seam)
-APB access during a core reset                 ``pslverr``, no effect
-BIST start during traffic                      receiver stops at the line end; all accepted lines finish and drain first
-BIST start while a run is busy                 ignored
-APB start and ``bist_start`` in one cycle      one run
-INIT write while a seam estimates              takes effect after the next reset or BIST run
-``STATUS_CLEAR`` and a new order error         the error stays set
-=============================================  ===============================================
+================================================  ===============================================
+case                                              outcome
+================================================  ===============================================
+receiver write and engine read, one macro         cannot happen (schedule); write wins
+builder and engine, one pyramid bank              cannot happen (builder runs on another seam)
+APB access during a core reset                    ``pslverr``, no effect
+BIST start during traffic                         receiver stops at the line end; all accepted lines finish and drain first
+BIST start while a run is busy                    ignored
+APB start and ``bist_start`` in one cycle         one run
+INIT write while a seam estimates                 takes effect after the next reset or BIST run
+``STATUS_CLEAR`` and a new order error            the error stays set
+``SEAM_HOLD`` write during a seam's line          takes effect at the seam's next line start; the line in flight keeps its sampled bit
+``SEAM_HOLD`` write during a refill               a seam whose bit is set stops following ``INIT_*`` and keeps the values loaded so far
+BIST start with seams held                        held seams keep their state across the run; the others are refilled from ``INIT_*``
+core reset alone during a ``SEAM_HOLD`` access    ``pslverr`` or the normal result, as for any core register; the register reads 0 after the reset
+APB reset alone during a ``SEAM_HOLD`` access     the access is lost or its write takes effect, as for any core register; the register keeps its value
+================================================  ===============================================

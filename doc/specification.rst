@@ -286,3 +286,32 @@ the 1,000 ps period are outside the block, which leaves 350 ps for the input
 register's setup and the pin wire, and for the output ``rx_ready`` its
 clock-to-output, skew from the mean and wire. The top must balance the
 insertion given in :doc:`integration`.
+
+Release 1.1
+-----------
+
+Release 1.1 adds seam hold, a function that firmware needs for factory
+calibration and for scenes without texture (section "Seam hold" of
+:doc:`interface`). Against release 1.0 it changes the following, and nothing
+else:
+
+=====================  ================================================================
+item                   release 1.1
+=====================  ================================================================
+registers              ``SEAM_HOLD`` at 0x018, read-write, bits 4:0; an access to 0x018 no longer ends with ``pslverr``
+``ID``                 ``0x5EA1_0110`` in place of ``0x5EA1_0100``
+engine                 each seam samples its hold bit at its line start; a held line blends at the stored displacement and leaves the seam's state
+refill                 loads ``INIT_*`` only into seams whose hold bit is clear
+cycles                 unchanged, 7,606 per line on the workload and 2,618 for a BIST run
+ports, pins, outline   unchanged
+layout                 an ECO on the routed release 1.0 database, with spare-cell groups for the next metal-only change
+=====================  ================================================================
+
+The change is small enough to be made as an ECO. Release 1.0's RTL, testbench
+and flow stay as they are, so that ``make final`` still builds the 1.0 layout,
+and the 1.1 changes are patches in ``eco/seam_hold/``. The ECO copies the
+changed logic into the routed 1.0 database, moves no 1.0 cell and reroutes
+only the nets that it changes. Its targets are those of release 1.0, and in
+addition no moved cell, at most about 2% of the cells added (spares included)
+and of the nets rerouted, and a worst setup slack of at least +50 ps at SS.
+The run record is ``runs/eco_seam_hold.rst``.
