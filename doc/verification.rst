@@ -245,3 +245,128 @@ passes every run. The sign-off mutation check can draw such changes:
   2 only the first 32 and 16 are read. The pixels beyond are stale and never
   reach the head, and every level 0 starts with a prime pass that reloads the
   whole buffer.
+
+Release 1.1
+-----------
+
+Release 1.1 adds ``SEAM_HOLD`` (section "Seam hold" of :doc:`interface`).
+Its testbench, reference model and vectors are patches that
+``make hold-sources`` applies to a copy of the 1.0 sources, so the testbench
+described above is still that of release 1.0. The patched testbench keeps
+every 1.0 check, with ``ID`` at ``0x5EA1_0110`` and ``0x020`` in place of
+``0x018`` among the unmapped addresses. To stay at twelve runs, the faint
+scene moves into run ``edge`` after a core reset, and run ``hold`` takes its
+place.
+
+The model takes the ``SEAM_HOLD`` bits that each line samples from the held
+cases (reference model README, Held cases), and the testbench writes every
+change of them in the middle of a line. The engine starts seam ``s`` as soon
+as the record of seam ``s - 1`` has been taken and sends the blended strip
+only at the end of the estimate, which takes about 1,450 cycles. The bench
+therefore writes 600 cycles after that record, for the highest seam whose bit
+changes, and fails if the write ends after the seam's first blended beat. A
+design that took the bit at once would blend or report half a line at the
+wrong state. For example, seam 2's bit for line 44 of run ``hold`` is written
+600 cycles after the record of seam 1 of line 43. The held records are also
+checked without the model. A held record must equal ``DISPLACEMENT`` and
+``GAIN_OFFSET`` as read before the line, and each held line must report the
+state of the line before it.
+
+``make hold-cases-check`` runs the patched model again in a scratch folder
+and fails if any scene or held case differs from the patched copy. It then
+changes one held record of case ``second_held`` with the sed script in
+``tests/cases/hold_cases/`` and must fail on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - run
+     - checks added in release 1.1
+     - rule or review case
+   * - ``workload``
+     - None. ``FIGURE line_cycles`` stays at 7,606.
+     - Line budget
+   * - ``bist``
+     - ``FIGURE bist_cycles`` stays at 2,618. After the 1.0 runs, a core
+       reset and lines 0 to 44 of the workload, with seam 2's bit set in the
+       middle of its line 44. A run started by ``bist_start`` from idle, then
+       case ``second_held``. ``DISPLACEMENT(2)`` and ``GAIN_OFFSET(2)`` read
+       before the run read the same during the refill, while seam 0 shows the
+       new ``INIT``, and seam 2's first record after the refill and every one
+       after it equal them.
+     - Seam hold, BIST start with seams held
+   * - ``bist_fault``
+     - None.
+     - Memory BIST
+   * - ``limits``
+     - After the 1.0 limits scene, a run started by ``BIST_CONTROL`` and the
+       calibration sequence. With the receiver stopped after five lines of the
+       refill, ``INIT`` of seams 0, 2 and 4 is written beyond the range (dy of
+       ``0x7FFF`` and ``0x8000``, dx of ``0x8000``) and read back clamped to
+       +1,792, -1,792 and -4,096, and ``SEAM_HOLD`` is set to ``0x15``.
+       ``INIT`` writes after that move ``DISPLACEMENT`` of seams 1 and 3 only.
+       Case ``limits_calibration`` then blends seams 0, 2 and 4 at exactly the
+       clamped values, which every one of their records carries.
+     - Seam hold, ``SEAM_HOLD`` write during a refill; R1
+   * - ``edge``
+     - The faint scene after the edge scene, a 4-cycle core reset and the
+       reset values of ``SEAM_HOLD`` and the ``INIT`` registers, with the same
+       random gaps and ready patterns.
+     - Links, Estimator solver
+   * - ``stalls``
+     - None.
+     - Back-pressure
+   * - ``core_reset``
+     - 17 short core resets across an open read of ``SEAM_HOLD`` and 17
+       across an open write, each followed by a read of 0 (or of the written
+       value, for a write that completed). In traffic ``SEAM_HOLD`` is
+       ``0x18``, since seams 3 and 4 of line 43 never start before the reset.
+       During the reset it answers ``pslverr`` in the first cycle, after it
+       reads 0, and the second scene matches the vectors without a hold.
+     - Core reset alone during a ``SEAM_HOLD`` access; R5
+   * - ``apb_reset``
+     - ``SEAM_HOLD`` written while the lines fill keeps ``0x0A`` across an APB
+       reset during an open read, and reads ``0x0A`` or ``0x15`` after an APB
+       reset that cuts a write of ``0x15``. It is cleared before line 43, so
+       the bits only pause the refill, whose state is already ``INIT``.
+     - APB reset alone during a ``SEAM_HOLD`` access
+   * - ``bist_traffic``
+     - The 1.0 run with seam 2's bit set in the middle of its line 44 and case
+       ``second_held`` after the run started by ``BIST_CONTROL``, with the
+       checks of run ``bist`` on seam 2.
+     - BIST start with seams held; R6
+   * - ``order_error``
+     - None.
+     - Strip order
+   * - ``registers``
+     - ``SEAM_HOLD`` reads 0 after reset, and reads back bits 4:0 of four
+       patterns with bits 31:5 at 0. While no line is in, held seams keep
+       their ``DISPLACEMENT`` and ``GAIN_OFFSET`` when ``INIT`` changes, the
+       others follow it, and released seams load it again. An APB reset
+       keeps ``0x19``, a core reset refuses the register while it lasts and
+       clears it, and in test mode the register survives an APB reset and is
+       cleared by the core reset.
+     - Registers, Seam hold
+   * - ``hold``
+     - Case ``moving`` (145 lines). Seam 2 is held from line 44 to 143, with
+       its bit set in the middle of its line 43 and cleared in the middle of
+       line 143, and all five seams from line 100 to 103, with both writes in
+       the middle of seam 4's line. Every seam 2 record from line 44 to 143
+       equals ``DISPLACEMENT(2)`` and ``GAIN_OFFSET(2)`` read after line 43,
+       which are read again every ten lines. APB resets at the 20th held line,
+       cutting a write of the same bits, and at the 70th keep ``SEAM_HOLD`` at
+       ``0x04``. Every seam's line, held or not, takes at least 1,152 cycles,
+       the reads of its nine iterations (3 x (272 + 85 + 27)), and no line
+       takes more than the 7,910 cycles of the cycle plan. The other seams
+       follow the drift, and seam 2 catches up in line 144, as the model gives.
+     - Seam hold, ``SEAM_HOLD`` write during a seam's line
+
+All twelve runs take 26.2 s of simulation together (``rtl_simulation_s``),
+against 9.9 s in release 1.0. Run ``hold`` takes about half of it, because
+a seam held for 100 lines needs 100 estimated lines of about 7,400 cycles
+each, while the 43 lines of a refill take only 160 cycles each.
+
+The bench sees which lines come out held, not the cycle at which the engine
+samples a bit. A design that sampled it up to about 600 cycles into the
+seam's line would pass as well.

@@ -47,7 +47,7 @@
 +      "+test=bist_traffic +cases=build/seam_hold/src/tests/cases",
 +      "+test=order_error +cases=build/seam_hold/src/tests/cases",
 +      "+test=registers +cases=build/seam_hold/src/tests/cases",
-+      "+test=faint +cases=build/seam_hold/src/tests/cases"
++      "+test=hold +cases=build/seam_hold/src/tests/cases"
      ]
    },
    "spec": "doc/specification.rst",
