@@ -298,6 +298,7 @@ signoff: views check-floorplan check-floorplan-routed check-views-lef
 # Release 1.1: the same checks on the ECO layout, whose stages make runs
 # only through hold-final, then its sign-off run and read-back
 SIGNOFF_HOLD_OUT ?= build/signoff/$(BLOCK)_hold
+SIGNOFF_HOLD_ARGS ?= $(SIGNOFF_ARGS)
 HOLD_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(HOLD_DIR) -o $(HOLD_DIR)/10_final.odb
 
 .PHONY: signoff-hold
@@ -310,7 +311,7 @@ signoff-hold: hold-final
 	$(HOLD_MAKE) reset-x-check CHECKS_BUILD=$(HOLD_DIR)/checks \
 	  RESET_X_SOURCES="$(HOLD_RTL_FILES) tb/sram/fakeram_256x128.v tb/sram/fakeram_256x64.v tb/cells/kit_cells.v"
 	$(MAKE) --no-print-directory check-spares check-frozen-except
-	signoff run signoff/$(BLOCK)_hold.toml -j $(FLOW_THREADS) --out $(SIGNOFF_HOLD_OUT) $(SIGNOFF_ARGS)
+	signoff run signoff/$(BLOCK)_hold.toml -j $(FLOW_THREADS) --out $(SIGNOFF_HOLD_OUT) $(SIGNOFF_HOLD_ARGS)
 	$(HOLD_MAKE) check-views-timing SIGNOFF_REPORT=$(SIGNOFF_HOLD_OUT)/report.json
 
 clean:
@@ -600,6 +601,7 @@ endef
 
 .PHONY: hold-final hold-handoff hold-checks-bad
 hold-final:
+	$(MAKE) --no-print-directory BUILD_DIR=build/$(BLOCK) build/$(BLOCK)/10_final.odb
 	@start=$$(date +%s); \
 	  $(MAKE) --no-print-directory $(HOLD_DIR)/eco_6_fill.odb || exit 1; \
 	  cmp -s $(HOLD_DIR)/eco_6_fill.odb $(HOLD_DIR)/9_fill.odb || cp $(HOLD_DIR)/eco_6_fill.odb $(HOLD_DIR)/9_fill.odb; \

@@ -164,3 +164,95 @@ Second review
      - an assertion in every slice that no macro is enabled within 8 cycles
        of a select change (seen to fire with a 3-cycle window); runs ``bist``
        and ``bist_traffic``; sign-off timing of the ``bist`` mode
+
+Review of the release 1.1 plan
+------------------------------
+
+The plan for seam hold as an ECO on the routed release 1.0 database was
+reviewed in the same way before the patch was written. The runs below are
+those of the patched testbench (section "Release 1.1" of
+:doc:`verification`), and the figures of the ECO are in
+``runs/eco_seam_hold.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The seam's displacement registers and the tracker's gain and offset
+       are written only when their clock gate is enabled, and their D inputs
+       carry no update condition. A patch that adds "not held" to those
+       enables changes no register's fan-in cone, so a copy of the changed
+       registers' cones keeps the old enables and a held seam still takes
+       every new estimate.
+     - high
+     - The changed endpoints come from an equivalence run of the 1.0 netlist
+       against the resynthesised patched RTL, in which clock-gate enable pins
+       count like register D pins. The run finds the ten enables of
+       ``u_seam_gate`` and ``u_state_gate`` among its 77 changed endpoints.
+     - the endpoint list of ``make hold-endpoints``; ``make
+       hold-patch-equiv`` on the patched database; sign-off's equiv and rtl
+       on the ECO layout; run ``hold``: seam 2 held for 100 lines on a moving
+       scene, its ``DISPLACEMENT`` and ``GAIN_OFFSET`` constant and its
+       records at the held values while the other seams track
+   * - E2
+     - Seam 2 is held at its last good estimate and a BIST run starts. The
+       refill reloads every seam from ``INIT_*``, which may still hold reset
+       values, and seam 2 is then held there for good.
+     - medium
+     - A refill loads ``INIT_*`` only into seams whose bit is clear. To program
+       a fixed alignment, firmware writes ``INIT_*`` with the bit clear, lets
+       the refill load it and sets the bit before the first estimated line.
+     - runs ``bist`` (started by ``bist_start``) and ``bist_traffic``
+       (started by ``BIST_CONTROL``): seam 2 converges, is held, and its first
+       record after the refill equals ``DISPLACEMENT(2)`` and
+       ``GAIN_OFFSET(2)`` read before the run; run ``limits``: the calibration
+       sequence against the model
+   * - E3
+     - With keep limited to placement, pins, pin order and outline, the added
+       flops named in except match no change and nothing holds the 1.0 clock
+       tree. Adding clock_tree then reports the new clock gate and the spare
+       flops as unlisted additions.
+     - medium
+     - The [frozen] table keeps placement, clock_tree, pins, pin_order and
+       outline. Its except list names, with the reason, only the 207 cells
+       that the patch removes (written from the patch report, and checked
+       against it by ``make check-frozen-except``), the ``SEAM_HOLD``
+       registers and clock gate, the sampled bit and ``spare_*``.
+     - the frozen check of the release run on the hold configuration, with
+       cells added, removed, resized and moved and nets rerouted in the run
+       record
+   * - E4
+     - Spare scan flops with tied inputs are on no chain, and the scan shift
+       check fails on scan flops outside every chain. The flop that keeps a
+       seam's sampled bit for the line in flight was not counted among the
+       new flops at all.
+     - medium
+     - The new flops include ``line_held``. The spare flops and the patch's
+       flops are spliced into the nearest chain between ``clk`` flops of one
+       leaf net, the spares on free-running leaves only, so the chains stay
+       within 5% and need no lock-up latch. The spare stage fails on any scan
+       flop left off a chain.
+     - the scan shift check on the ECO netlist with the regenerated chain
+       report; the chain lengths in the run record
+   * - E5
+     - The blended line and the record take the displacement that the loop's
+       registers load at the last solver update, from the stored or the
+       solved value. Holding a line switches that select, so the hold reaches
+       registers that the solver reads, and a cone rebuilt from resynthesised
+       gates in filler gaps can lose the loop's setup margin.
+     - medium
+     - The sampled bit drives only that select and the enables of the two
+       clock gates, and changes only at a line start. The copied gates are
+       placed at the weighted centre of their pins, where the swept gates
+       stood, then sized, and only then buffered, by repairs that touch new
+       cells alone. A first placement that aimed the cones at the die's
+       corner lost 400 ps on these paths.
+     - sign-off slack in func at SS and FF on the ECO layout, with the worst
+       setup at SS of at least +50 ps; the timing report through the sampled
+       bit in the run record; the turnaround assertion of every run

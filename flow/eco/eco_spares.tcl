@@ -356,6 +356,30 @@ proc chain_flops {members} {
 }
 
 # Neighbouring flops of a chain on one clock leaf, by leaf net
+# A leaf that the clock port reaches through buffers alone, with no clock
+# gate on the way
+proc free_running {net} {
+    for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
+        if {[llength [$net getBTerms]] > 0} {
+            return 1
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return 0
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            return 0
+        }
+        set net [$input getNet]
+    }
+    return 0
+}
+
 proc leaf_pairs {chains} {
     set pairs [dict create]
     for {set chain 0} {$chain < [llength $chains]} {incr chain} {

@@ -86,15 +86,18 @@ check_placement -verbose
 set chains [read_chains $chain_count]
 set lengths_before [lmap members $chains { llength [chain_flops $members] }]
 set pairs [leaf_pairs $chains]
+
+# Spare flops go on free-running clk leaves only: behind a clock gate they
+# would take an edge only while an unrelated enable is high.
 set clk_pairs {}
 dict for {leaf candidates} $pairs {
     set flop [lindex $candidates 0 1]
-    if {[clock_source [$flop findITerm CLK]] eq "clk"} {
+    if {[clock_source [$flop findITerm CLK]] eq "clk" && [free_running [[$flop findITerm CLK] getNet]]} {
         lappend clk_pairs {*}$candidates
     }
 }
 
-# Spare flops on the nearest clk leaf, between two of its flops
+# Spare flops on the nearest free-running clk leaf, between two of its flops
 set insertions [dict create]
 set lines {}
 for {set group 0} {$group < [llength $spare_runs]} {incr group} {
