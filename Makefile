@@ -628,6 +628,36 @@ hold-handoff: hold-final
 	mkdir -p handoff/1.1
 	cp $(addprefix $(HOLD_DIR)/views/,$(ECO_VIEWS)) handoff/1.1/
 
+# Timing of the ECO's cells for the run record: the cells that 1.1 adds to
+# the 1.0 layout, then for func at SS and FF the ten worst paths through them
+# and the paths from the sampled hold bit, on the parasitics given (sign-off's
+# by default). Each bad case must fail with its own message.
+HOLD_TIMING_DIR ?= $(HOLD_DIR)/reports/eco_timing
+HOLD_TIMING_SIGNOFF ?= $(SIGNOFF_HOLD_OUT)
+HOLD_TIMING_CASES := tests/cases/eco_timing
+eco_timing = ECO_DB=$(HOLD_DIR)/10_final.odb ECO_SPEF=$(2) ECO_MODE=func ECO_CORNER=$(1) ECO_CELLS=$(3) \
+	ECO_REPORT=$(4) $(call run_layout_script,scripts/eco_timing.tcl)
+
+.PHONY: hold-timing-report
+hold-timing-report:
+	@mkdir -p $(HOLD_TIMING_DIR)
+	python3 scripts/eco_added_cells.py --start build/$(BLOCK)/10_final.def --final $(HOLD_DIR)/10_final.def \
+	  --out $(HOLD_TIMING_DIR)/added_cells.txt
+	for corner in SS FF; do \
+	  $(call eco_timing,$$corner,$(HOLD_TIMING_SIGNOFF)/parasitics/$$corner.spef,$(HOLD_TIMING_DIR)/added_cells.txt,$(HOLD_TIMING_DIR)/func_$$corner.txt) \
+	    > $(HOLD_TIMING_DIR)/func_$$corner.log 2>&1 || { tail -5 $(HOLD_TIMING_DIR)/func_$$corner.log; exit 1; }; \
+	  head -4 $(HOLD_TIMING_DIR)/func_$$corner.txt; \
+	done
+	@if python3 scripts/eco_added_cells.py --start build/$(BLOCK)/10_final.def --final $(HOLD_TIMING_CASES)/no_end.def \
+	    --out $(HOLD_TIMING_DIR)/bad.txt > $(HOLD_TIMING_DIR)/bad_def.log 2>&1; then \
+	  echo "eco_added_cells passed a DEF without the end of its components"; exit 1; fi
+	@grep "no complete COMPONENTS section" $(HOLD_TIMING_DIR)/bad_def.log
+	@if $(call eco_timing,SS,$(HOLD_TIMING_SIGNOFF)/parasitics/SS.spef,$(HOLD_TIMING_CASES)/unknown_cell.txt,$(HOLD_TIMING_DIR)/bad.txt) \
+	    > $(HOLD_TIMING_DIR)/bad_cell.log 2>&1; then \
+	  echo "eco_timing passed a list with a cell that the layout lacks"; exit 1; fi
+	@grep "no_such_cell is not in the layout" $(HOLD_TIMING_DIR)/bad_cell.log
+	@echo "hold-timing-report: both bad cases are rejected"
+
 # Layout picture for the README, from the final DEF with fill, all metal hidden
 picture: $(BUILD_DIR)/10_final.def
 	QT_QPA_PLATFORM=offscreen LAYOUT_WIDTH=1600 LAYOUT_DEF=$< LAYOUT_PNG=$(BUILD_DIR)/layout.png \
