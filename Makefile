@@ -269,7 +269,7 @@ CI_START := $(shell date +%s)
 
 ci:
 	signoff run signoff/$(BLOCK).toml --only lock,design,bench,mutants,coverage -j $(FLOW_THREADS) --out $(CI_SIGNOFF_DIR)
-	$(MAKE) --no-print-directory hold-sources
+	$(MAKE) --no-print-directory hold-sources hold-cases-check
 	signoff run signoff/$(BLOCK)_hold.toml --only lock,design,bench -j $(FLOW_THREADS) --out $(CI_SIGNOFF_DIR)-hold
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-floorplan
@@ -657,6 +657,12 @@ hold-timing-report:
 	  echo "eco_timing passed a list with a cell that the layout lacks"; exit 1; fi
 	@grep "no_such_cell is not in the layout" $(HOLD_TIMING_DIR)/bad_cell.log
 	@echo "hold-timing-report: both bad cases are rejected"
+
+# Picture of the 1.1 layout with the ECO's cells in red and the spares in blue
+.PHONY: hold-picture
+hold-picture:
+	python3 scripts/eco_picture.py --start build/$(BLOCK)/10_final.def --final $(HOLD_DIR)/10_final.def \
+	  --lef $(CELL_LEF) --png doc/images/eco_1.1.png --width 1200
 
 # Layout picture for the README, from the final DEF with fill, all metal hidden
 picture: $(BUILD_DIR)/10_final.def

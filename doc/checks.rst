@@ -19,7 +19,16 @@ floorplan                        ``check-floorplan``,                        ``m
 scan shift                       ``scan-shift-check``                        ``make ci`` (stitched netlist), ``make signoff`` (routed netlist)
 LEF abstract                     ``check-views-lef``                         by hand (the target builds the views first)
 read-back of the plain SDCs      ``check-views-timing``                      by hand, after a sign-off run of the same layout
+held vectors of release 1.1      ``hold-cases-check``                        ``make ci``
+ECO endpoints and patch          ``check-eco-patch-bad``                     by hand, with ``hold-patch-equiv``
+ECO stages against 1.0           ``hold-checks-bad``                         ``make hold-final``
+spare distance                   ``check-spares``                            ``make signoff`` (1.1 layout)
+frozen exceptions                ``check-frozen-except``                     ``make signoff`` (1.1 layout)
 ===============================  ==========================================  =====================================================
+
+``make signoff`` runs the checks of its column on the 1.0 layout and then
+again on the 1.1 layout of the ECO, with the 1.1 chain report and the patched
+RTL.
 
 A few more scripts write reports for the closure of the layout: the clock
 tree, the closure timing, the hold cells with congestion and wire, and a
@@ -873,3 +882,30 @@ Sign-off times them in the ``shift`` mode.
 The closure reports of the fixed outline, with the fourth run's layout as
 the earlier one, are quoted in the run record *Closure at the fixed outline*
 (C2 to C6). Every consistency check of the readers passed on them.
+
+Release 1.1 checks
+------------------
+
+The ECO of release 1.1 brings checks of its own. Each has its bad cases,
+which the target runs after the good input.
+
+=======================  ============================================================  ==========================================
+check                    rule                                                          bad cases
+=======================  ============================================================  ==========================================
+``hold-cases-check``     the patched model writes again exactly the vectors that the   one held record of ``second_held`` changed
+                         cases patch holds
+``check-eco-patch-bad``  the endpoint rounds parse, every point is decided, the cone   an unparsed round log, an undecided one, an
+                         reads only nets of the database, no 1.0 cell moves            unparsed endpoint list, a missing net, a
+                                                                                       1.0 cell moved by one site
+``hold-checks-bad``      no 1.0 cell moved or changed master, the router report has    a moved SRAM, an unparsed reference, 2
+                         no violation, hold is not negative in any mode                violations, an unparsed and a missing
+                                                                                       router report, a 20 ps hold margin
+``check-spares``         every logic cell within 30 um of a spare group's centre       a cell 50.2 um away, no spares, an
+                                                                                       unplaced cell
+``check-frozen-except``  the [frozen] except list names exactly the cells that the     a report without the list, a
+                         patch report removes                                          configuration with one name dropped
+=======================  ============================================================  ==========================================
+
+``make hold-timing-report`` writes the timing of the ECO's cells for the run
+record and fails on a DEF cut short and on a cell list that names a cell
+the layout lacks.

@@ -352,3 +352,34 @@ Outside shift each ``scan_in`` is gated off by ``scan_en`` and each
 input, so the stored bit changes sense at every flop. With an even length
 each chain passes ``scan_in`` to ``scan_out`` unchanged after 1,784 shift
 cycles.
+
+Release 1.1
+-----------
+
+Release 1.1 adds seam hold to the same hard block as an ECO on the routed
+1.0 layout, so the die, the pins and their order, the supply and the
+routing keep-out are exactly those above. What the top sees change is the
+following:
+
+=========================  ==================================================================
+item                       release 1.1
+=========================  ==================================================================
+register map               ``SEAM_HOLD`` at 0x018 (section "Seam hold" of :doc:`interface`); in 1.0 an access there ends with ``pslverr``
+``ID``                     ``0x5EA1_0110`` (1.0: ``0x5EA1_0100``), so firmware can tell the releases apart
+views                      in ``handoff/1.1/``, built by ``make hold-final`` into ``build/seam_hold/views``; the LEF equals 1.0's
+port budgets               the plain SDCs count from ``u_builder/row_q[37]$_DFF_P_/CLK`` for ``clk``, at 345.0 ps at SS and 207.5 ps at FF
+scan chains                1,784 to 1,804 flops (the chain report ``build/seam_hold/eco_scan_chains.txt``); chains 1 and 3 have 1,793 flops and invert
+spare cells                29 groups of ten cells named ``spare_<group>_<cell>``, for the next metal-only change
+=========================  ==================================================================
+
+The Liberty views of 1.1 differ from 1.0's by a fraction of a picosecond in
+most arcs, and the clock insertion at the registers' mean is 349.7 ps at SS
+and 211.8 ps at FF, against 349.5 ps and 211.7 ps in 1.0. A top that was
+balanced to the 1.0 views needs no change of its clock tree. Every figure of
+the sections above holds for 1.1 unless this table changes it; the release
+run of 1.1 and its figures are in ``runs/eco_seam_hold.rst``.
+
+A chain of odd length passes ``scan_in`` to ``scan_out`` inverted, because
+every flop passes QN to the next scan input. The pattern generator reads the
+lengths from the chain report of the release, which must therefore be taken
+with the 1.1 views and not the 1.0 ones.
