@@ -310,7 +310,7 @@ signoff-hold: hold-final
 	  SCAN_BUILD=$(HOLD_DIR)/scan
 	$(HOLD_MAKE) reset-x-check CHECKS_BUILD=$(HOLD_DIR)/checks \
 	  RESET_X_SOURCES="$(HOLD_RTL_FILES) tb/sram/fakeram_256x128.v tb/sram/fakeram_256x64.v tb/cells/kit_cells.v"
-	$(MAKE) --no-print-directory check-spares check-frozen-except
+	$(MAKE) --no-print-directory check-spares check-spares-stage-bad check-frozen-except
 	signoff run signoff/$(BLOCK)_hold.toml -j $(FLOW_THREADS) --out $(SIGNOFF_HOLD_OUT) $(SIGNOFF_HOLD_ARGS)
 	$(HOLD_MAKE) check-views-timing SIGNOFF_REPORT=$(SIGNOFF_HOLD_OUT)/report.json
 
@@ -524,6 +524,21 @@ check-spares:
 	@mkdir -p $(HOLD_DIR)/reports
 	$(spare_distance) --def $(SPARES_DEF) --report $(HOLD_DIR)/reports/spare_distance.txt
 	$(MAKE) --no-print-directory check-spares-bad
+
+# The spare stage on the patched database with line_held dropped from the
+# list of new cells must stop on that flop, which is on no chain
+SPARES_STAGE_BAD := $(HOLD_DIR)/logs/eco_2_unlisted
+
+.PHONY: check-spares-stage-bad
+check-spares-stage-bad: $(HOLD_DIR)/eco_1_patch.odb
+	@rm -rf $(SPARES_STAGE_BAD) && mkdir -p $(SPARES_STAGE_BAD)/reports $(SPARES_STAGE_BAD)/logs
+	ln -s $(realpath $(HOLD_DIR)/eco_1_patch.odb) $(SPARES_STAGE_BAD)/eco_1_patch.odb
+	grep -v 'line_held' $(HOLD_DIR)/reports/eco_new_cells.txt > $(SPARES_STAGE_BAD)/reports/eco_new_cells.txt
+	@if BUILD_DIR=$(SPARES_STAGE_BAD) $(PNR) -log $(SPARES_STAGE_BAD)/logs/eco_2_spares.log flow/stages/eco_2_spares.tcl \
+	    > /dev/null 2>&1; then echo "eco_2_spares passed a scan flop that is on no chain and not listed"; exit 1; fi
+	@grep "line_held.* is on no chain and not in" $(SPARES_STAGE_BAD)/logs/eco_2_spares.log \
+	  || { tail -5 $(SPARES_STAGE_BAD)/logs/eco_2_spares.log; exit 1; }
+	@echo "eco_2_spares rejects an unlisted new flop, as it must"
 
 check-spares-bad:
 	@mkdir -p $(HOLD_DIR)/logs

@@ -889,22 +889,24 @@ Release 1.1 checks
 The ECO of release 1.1 brings checks of its own. Each has its bad cases,
 which the target runs after the good input.
 
-=======================  ============================================================  ==========================================
-check                    rule                                                          bad cases
-=======================  ============================================================  ==========================================
-``hold-cases-check``     the patched model writes again exactly the vectors that the   one held record of ``second_held`` changed
-                         cases patch holds
-``check-eco-patch-bad``  the endpoint rounds parse, every point is decided, the cone   an unparsed round log, an undecided one, an
-                         reads only nets of the database, no 1.0 cell moves            unparsed endpoint list, a missing net, a
-                                                                                       1.0 cell moved by one site
-``hold-checks-bad``      no 1.0 cell moved or changed master, the router report has    a moved SRAM, an unparsed reference, 2
-                         no violation, hold is not negative in any mode                violations, an unparsed and a missing
-                                                                                       router report, a 20 ps hold margin
-``check-spares``         every logic cell within 30 um of a spare group's centre       a cell 50.2 um away, no spares, an
-                                                                                       unplaced cell
-``check-frozen-except``  the [frozen] except list names exactly the cells that the     a report without the list, a
-                         patch report removes                                          configuration with one name dropped
-=======================  ============================================================  ==========================================
+==========================  ============================================================  ==========================================
+check                       rule                                                          bad cases
+==========================  ============================================================  ==========================================
+``hold-cases-check``        the patched model writes again exactly the vectors that the   one held record of ``second_held`` changed
+                            cases patch holds
+``check-eco-patch-bad``     the endpoint rounds parse, every point is decided, the cone   an unparsed round log, an undecided one, an
+                            reads only nets of the database, no 1.0 cell moves            unparsed endpoint list, a missing net, a
+                                                                                          1.0 cell moved by one site
+``hold-checks-bad``         no 1.0 cell moved or changed master, the router report has    a moved SRAM, an unparsed reference, 2
+                            no violation, hold is not negative in any mode                violations, an unparsed and a missing
+                                                                                          router report, a 20 ps hold margin
+``check-spares``            every logic cell within 30 um of a spare group's centre       a cell 50.2 um away, no spares, an
+                                                                                          unplaced cell
+``check-spares-stage-bad``  the spare stage stops on a new scan flop that is on no chain  the list of new cells without
+                            and missing from the patch's list                             ``line_held``
+``check-frozen-except``     the [frozen] except list names exactly the cells that the     a report without the list, a
+                            patch report removes                                          configuration with one name dropped
+==========================  ============================================================  ==========================================
 
 ``make hold-timing-report`` writes the timing of the ECO's cells for the run
 record and fails on a DEF cut short and on a cell list that names a cell
