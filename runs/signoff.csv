@@ -15,3 +15,19 @@ seam_aligner,setup_slack_ns,0.076084
 seam_aligner,synth_cells,57481
 seam_aligner,timed_endpoints,91132
 seam_aligner,wire_length_um,650559
+seam_aligner_hold,bench_bist_cycles,2618
+seam_aligner_hold,bench_line_cycles,7606
+seam_aligner_hold,cell_area_um2,10736.3
+seam_aligner_hold,core_area_um2,53719.9
+seam_aligner_hold,die_area_um2,55862.5
+seam_aligner_hold,excepted_endpoints,5792
+seam_aligner_hold,exceptions,26
+seam_aligner_hold,hold_slack_ns,0.000994
+seam_aligner_hold,max_delays_ns,1
+seam_aligner_hold,multicycles,15
+seam_aligner_hold,period_ns,1
+seam_aligner_hold,power_mw,134.382
+seam_aligner_hold,setup_slack_ns,0.07579
+seam_aligner_hold,synth_cells,58358
+seam_aligner_hold,timed_endpoints,91345
+seam_aligner_hold,wire_length_um,657874
