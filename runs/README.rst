@@ -18,6 +18,10 @@ DRC, seven more draws  254f2e8  drc        -         -         -          -     
 sign-off 5, closure    7452b5d  sign-off   +76.1     0         +1.1       0         0           64,561 cells, 10,664 um2, fixed outline
 release 1.0            4f06a49  sign-off   +76.1     0         +1.1       0         0           fresh clone, --release, figures equal to run 5
 DRC, six more draws    4f06a49  drc        -         -         -          -         0           release layout, about 51% of the die seen
+ECO 1.1, first         -        ECO        -241.8    -         +0.5       0         0 (router)  1,755 cells added, 2,687 nets rerouted (flow)
+ECO 1.1, placed        b4faaf1  ECO        +71.8     0         +0.5       0         0 (router)  749 cells added, 1,181 nets rerouted (flow)
+ECO 1.1, spares fixed  7f42834  sign-off   +75.8     0         +1.0       0         not run     767 added, 1,410 rerouted, --only timing, logic
+release 1.1            24ebac2  sign-off   +75.8     0         +1.0       0         0           fresh clone of 45d0213, --release on both configurations
 =====================  =======  =========  ========  ========  =========  ========  ==========  ===============================================
 
 Sign-off 2 missed only in shift mode (``scan_out[7]`` under a crossing bound);
@@ -31,3 +35,7 @@ with the macros' own clock tree and hold repaired once, and
 Records: ``first_synthesis.rst``, ``flow_bringup.rst``, ``signoff_1.rst``,
 ``signoff_2.rst``, ``drc_v0_m1.rst``, ``signoff_3.rst``, ``signoff_4.rst``,
 ``drc_sample.rst``, ``rtl_freeze.rst``, ``closure.rst``, ``release_1.0.rst``.
+
+The first ECO row is the stages' own record of a trial before commit
+``b4faaf1``, whose cones were placed towards the die's corner. The ECO rows
+and the release 1.1 run are described in ``eco_seam_hold.rst``.
