@@ -22,6 +22,7 @@ ECO 1.1, first         -        ECO        -241.8    -         +0.5       0     
 ECO 1.1, placed        b4faaf1  ECO        +71.8     0         +0.5       0         0 (router)  749 cells added, 1,181 nets rerouted (flow)
 ECO 1.1, spares fixed  7f42834  sign-off   +75.8     0         +1.0       0         not run     767 added, 1,410 rerouted, --only timing, logic
 release 1.1            24ebac2  sign-off   +75.8     0         +1.0       0         0           fresh clone of 45d0213, --release on both configurations
+DRC 1.1, second draw   24ebac2  drc        -         -         -          -         0           115 more windows, about 31% of the die with the release draw
 =====================  =======  =========  ========  ========  =========  ========  ==========  ===============================================
 
 Sign-off 2 missed only in shift mode (``scan_out[7]`` under a crossing bound);

@@ -350,8 +350,12 @@ What failed or went unchecked
 * ``make closure-timing`` was not run on the 1.1 layout, so the macro pin
   paths and the macro clock leads are those of 1.0. The ECO added no sink
   to the macro branch and no cell on it.
-* Sign-off's DRC ran on its draw of 116 of the 578 windows; no further draw
-  was made on the 1.1 layout. A second draw (``--seed 2``) was started and
-  stopped unfinished to free the machine for the release.
+* Sign-off's DRC ran on its draw of 116 of the 578 windows in the release
+  run, and a second draw after it (``signoff run
+  signoff/seam_aligner_hold.toml --only drc --seed 2``, 21 minutes on
+  ``-j 8``) found no judged marker in 115 more. The two together saw about
+  182 windows, 31% of the die, and 39 of the 78 windows that hold a cell of
+  the ECO (by the project's own mapping of window centres to the grid of
+  578). The rest has not been checked on the 1.1 layout.
 * Every estimate of 1.0 holds for 1.1: macro timing, power and IR drop rest
   on the abstract fakeram views.
