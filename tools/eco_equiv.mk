@@ -11,7 +11,8 @@ ECO_EQUIV_JOB := tools/eco_equiv.yaml
 ECO_EQUIV_PATTERNS := tools/eco_equiv_log.tsv
 ECO_EQUIV_ROUNDS ?= 8
 
-# $(1) released netlist, $(2) patched netlist, $(3) work folder, $(4) endpoint list.
+# $(1) released netlist, $(2) patched netlist, $(3) work folder, $(4) endpoint list,
+# $(5) more options of the parse step (the spares that a metal-only ECO may use).
 # eqcheck runs in the real work folder with its inputs in in/, as in equiv.mk.
 define eco_changed_endpoints
 	@rm -rf $(3) && mkdir -p $(3)/in
@@ -28,5 +29,5 @@ define eco_changed_endpoints
 	    if [ $$status -eq 0 ]; then break; elif [ $$status -ne 3 ]; then exit 1; fi; \
 	  done
 	python3 scripts/eco_endpoints.py parse --points $(3)/points.json --folder $(3) --patterns $(ECO_EQUIV_PATTERNS) \
-	  --out $(4)
+	  --out $(4) $(5)
 endef
