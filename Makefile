@@ -328,7 +328,8 @@ HOLD_SRC := $(HOLD_DIR)/src
 HOLD_PATCHES := $(sort $(wildcard eco/seam_hold/*.patch))
 HOLD_COPIED := rtl tb model tests/cases design.json
 HOLD_RTL_FILES = $(sort $(wildcard $(HOLD_SRC)/rtl/*.v))
-ECO_LIB_SCRIPTS := $(sort $(wildcard flow/eco/*.tcl))
+# The 1.1 stages hash exactly these, so that later ECO scripts leave them be
+ECO_LIB_SCRIPTS := flow/eco/eco_layout.tcl flow/eco/eco_patch.tcl flow/eco/eco_spares.tcl
 
 .PHONY: hold-sources hold-synth
 
@@ -525,20 +526,45 @@ check-spares:
 	$(spare_distance) --def $(SPARES_DEF) --report $(HOLD_DIR)/reports/spare_distance.txt
 	$(MAKE) --no-print-directory check-spares-bad
 
-# The spare stage on the patched database with line_held dropped from the
-# list of new cells must stop on that flop, which is on no chain
+# The spare stage must stop on each bad case, run in a folder of its own
+# under HOLD_DIR/logs with the message it must give: the patch's list of new
+# cells without line_held, a flop on no chain; a 1.0 cell left unplaced half
+# a site off the grid, which the legaliser moves; and 100 flops of chain 5
+# stitched into chain 6, so that the lengths differ by far more than 5%. The
+# last two copy the patched database with a script of tests/cases/spare_stage.
 SPARES_STAGE_BAD := $(HOLD_DIR)/logs/eco_2_unlisted
+SPARES_STAGE_MOVED := $(HOLD_DIR)/logs/eco_2_moved
+SPARES_STAGE_CHAINS := $(HOLD_DIR)/logs/eco_2_chain_lengths
+SPARES_STAGE_CASES := tests/cases/spare_stage
+
+# $(1) the case's folder, $(2) the message, $(3) what the case holds
+define spares_stage_case
+	@if BUILD_DIR=$(1) $(PNR) -log $(1)/logs/eco_2_spares.log flow/stages/eco_2_spares.tcl \
+	    > /dev/null 2>&1; then echo "eco_2_spares passed $(3)"; exit 1; fi
+	@grep "$(2)" $(1)/logs/eco_2_spares.log || { tail -5 $(1)/logs/eco_2_spares.log; exit 1; }
+	@echo "eco_2_spares rejects $(3), as it must"
+endef
+
+# $(1) the case's folder, $(2) the script that writes its patched database
+define spares_stage_copy
+	@rm -rf $(1) && mkdir -p $(1)/reports $(1)/logs
+	cp $(HOLD_DIR)/reports/eco_new_cells.txt $(1)/reports/eco_new_cells.txt
+	BUILD_DIR=$(1) SPARE_CASE_SOURCE=$(HOLD_DIR)/eco_1_patch.odb $(call run_layout_script,$(2)) > $(1)/logs/case.log 2>&1 \
+	  || { tail -5 $(1)/logs/case.log; exit 1; }
+	@grep "^spare case:" $(1)/logs/case.log
+endef
 
 .PHONY: check-spares-stage-bad
 check-spares-stage-bad: $(HOLD_DIR)/eco_1_patch.odb
 	@rm -rf $(SPARES_STAGE_BAD) && mkdir -p $(SPARES_STAGE_BAD)/reports $(SPARES_STAGE_BAD)/logs
 	ln -s $(realpath $(HOLD_DIR)/eco_1_patch.odb) $(SPARES_STAGE_BAD)/eco_1_patch.odb
 	grep -v 'line_held' $(HOLD_DIR)/reports/eco_new_cells.txt > $(SPARES_STAGE_BAD)/reports/eco_new_cells.txt
-	@if BUILD_DIR=$(SPARES_STAGE_BAD) $(PNR) -log $(SPARES_STAGE_BAD)/logs/eco_2_spares.log flow/stages/eco_2_spares.tcl \
-	    > /dev/null 2>&1; then echo "eco_2_spares passed a scan flop that is on no chain and not listed"; exit 1; fi
-	@grep "line_held.* is on no chain and not in" $(SPARES_STAGE_BAD)/logs/eco_2_spares.log \
-	  || { tail -5 $(SPARES_STAGE_BAD)/logs/eco_2_spares.log; exit 1; }
-	@echo "eco_2_spares rejects an unlisted new flop, as it must"
+	$(call spares_stage_case,$(SPARES_STAGE_BAD),line_held.* is on no chain and not in,an unlisted new flop)
+	$(call spares_stage_copy,$(SPARES_STAGE_MOVED),$(SPARES_STAGE_CASES)/moved_cell.tcl)
+	$(call spares_stage_case,$(SPARES_STAGE_MOVED),_088077_ moved,a moved cell of the patched database)
+	@grep "1 cells of the patched database moved" $(SPARES_STAGE_MOVED)/logs/eco_2_spares.log
+	$(call spares_stage_copy,$(SPARES_STAGE_CHAINS),$(SPARES_STAGE_CASES)/long_chain.tcl)
+	$(call spares_stage_case,$(SPARES_STAGE_CHAINS),chain lengths .* differ by more than 5%,chains 5 and 6 restitched to 1684 and 1884 flops)
 
 check-spares-bad:
 	@mkdir -p $(HOLD_DIR)/logs
@@ -796,3 +822,133 @@ unit-picture: $(BUILD_DIR)/10_final.def scripts/unit_picture.py
 	  grep -F -f $$case/expect.txt $$log | head -1; \
 	  echo "unit_picture rejects $$case, as it must"; \
 	done
+
+# Release 1.2, gain-only hold
+# The patches in eco/gain_hold/ apply after those of eco/seam_hold/ to a copy
+# of the release 1.0 sources under build/gain_hold/src. The routed 1.1 layout
+# is the start, and the ECO changes only its metal and via layers.
+GAIN_DIR := build/gain_hold
+GAIN_SRC := $(GAIN_DIR)/src
+GAIN_PATCHES := $(sort $(wildcard eco/gain_hold/*.patch))
+GAIN_RTL_FILES = $(sort $(wildcard $(GAIN_SRC)/rtl/*.v))
+
+.PHONY: gain-sources gain-synth gain-endpoints
+
+$(GAIN_SRC)/.inputs: FORCE
+	@mkdir -p $(GAIN_SRC)
+	@find $(HOLD_COPIED) -type f | LC_ALL=C sort | xargs sha256sum | cat - $(HOLD_PATCHES) $(GAIN_PATCHES) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(GAIN_SRC)/.done: $(GAIN_SRC)/.inputs $(HOLD_PATCHES) $(GAIN_PATCHES)
+	find $(GAIN_SRC) -mindepth 1 -maxdepth 1 ! -name .inputs -exec rm -rf {} +
+	mkdir -p $(GAIN_SRC)/tests
+	cp -r rtl tb model design.json $(GAIN_SRC)/
+	cp -r tests/cases $(GAIN_SRC)/tests/
+	for patch in $(HOLD_PATCHES) $(GAIN_PATCHES); do \
+	  patch -d $(GAIN_SRC) -p1 --quiet --no-backup-if-mismatch --forward < $$patch || exit 1; \
+	done
+	touch $@
+
+gain-sources: $(GAIN_SRC)/.done
+
+# Synthesis of the 1.2 RTL: files.synth of the gain configuration, and the
+# netlist that the endpoint comparison reads
+$(GAIN_DIR)/.1_synth.inputs: $(GAIN_SRC)/.done FORCE
+	@mkdir -p $(GAIN_DIR)/logs $(GAIN_DIR)/reports
+	@sha256sum $(GAIN_RTL_FILES) tools/synth.tcl $(SDC_FILE) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(GAIN_DIR)/1_synth.v: $(GAIN_DIR)/.1_synth.inputs
+	$(call run_synth,$(GAIN_DIR),$(GAIN_RTL_FILES))
+
+gain-synth: $(GAIN_DIR)/1_synth.v
+
+# Changed endpoints: the routed 1.1 netlist against the 1.2 synthesis, cut at
+# every register, clock gate and macro, as for release 1.1
+GAIN_START_DIR := $(HOLD_DIR)
+GAIN_ENDPOINTS := $(GAIN_DIR)/reports/eco_endpoints.txt
+
+$(GAIN_DIR)/logs/eco_endpoints.inputs: $(GAIN_DIR)/1_synth.v FORCE
+	$(call hash_inputs,$(GAIN_START_DIR)/final.v $< $(PATCH_SCRIPTS) tools/eco_equiv.mk $(ECO_EQUIV_JOB) $(ECO_EQUIV_PATTERNS))
+
+$(GAIN_ENDPOINTS): private BUILD_DIR = $(GAIN_DIR)
+$(GAIN_ENDPOINTS): $(GAIN_DIR)/logs/eco_endpoints.inputs
+	$(call eco_changed_endpoints,$(GAIN_START_DIR)/final.v,$(GAIN_DIR)/1_synth.v,$(GAIN_DIR)/logs/eco_endpoints,$@,--spare "spare_*")
+
+gain-endpoints: $(GAIN_ENDPOINTS)
+
+# The patch on spare cells (eco12_* nets), mapped from eco/gain_hold/patch.txt
+# onto the nearest free spares of the routed 1.1 netlist
+GAIN_PATCH := eco/gain_hold/patch.txt
+GAIN_EDITS := $(GAIN_DIR)/reports/gain_edits.txt
+GAIN_PATCH_REPORT := $(GAIN_DIR)/reports/gain_patch.txt
+
+.PHONY: gain-patch gain-patch-equiv
+$(GAIN_EDITS): $(GAIN_PATCH) $(GAIN_ENDPOINTS) scripts/gain_patch.py scripts/eco_netlist.py
+	python3 scripts/gain_patch.py --patch $(GAIN_PATCH) --netlist $(GAIN_START_DIR)/final.v \
+	  --def $(GAIN_START_DIR)/10_final.def --endpoints $(GAIN_ENDPOINTS) --edits $@ --report $(GAIN_PATCH_REPORT)
+
+gain-patch: $(GAIN_EDITS)
+
+# Proof of the patched netlist against the 1.2 RTL in functional mode. The
+# spare flops that hold the two new registers take those registers' names in
+# the copy under proof, as the patch report pairs them. GAIN_PROOF_NETLIST
+# is the 1.1 netlist with the edits applied, or the routed 1.2 netlist.
+GAIN_PROOF_DIR := $(GAIN_DIR)/proof
+GAIN_PROOF_NETLIST ?= $(GAIN_PROOF_DIR)/patched.v
+gain_renames = $(shell sed -n '/^## registers on spare flops/,/^$$/{/^u_/p}' $(GAIN_PATCH_REPORT) | \
+	awk '{printf " --rename \047%s=%s$$_DFFE_PP_\047", $$2, $$1}')
+
+$(GAIN_PROOF_DIR)/patched.v: $(GAIN_EDITS) scripts/gain_netlist.py
+	@mkdir -p $(GAIN_PROOF_DIR)
+	python3 scripts/gain_netlist.py --netlist $(GAIN_START_DIR)/final.v --edits $(GAIN_EDITS) --out $@
+
+gain-patch-equiv: private RTL_FILES = $(GAIN_RTL_FILES)
+gain-patch-equiv: $(GAIN_EDITS) $(GAIN_PROOF_NETLIST)
+	rm -rf $(GAIN_PROOF_DIR)/run && mkdir -p $(GAIN_PROOF_DIR)/run
+	cp -al $(GAIN_DIR)/1_synth_stages $(GAIN_PROOF_DIR)/run/1_synth_stages
+	python3 scripts/gain_netlist.py --netlist $(GAIN_PROOF_NETLIST) --edits /dev/null $(gain_renames) \
+	  --out $(GAIN_PROOF_DIR)/run/named.v
+	$(call check_equivalence,$(GAIN_PROOF_DIR)/run/named.v,$(GAIN_PROOF_DIR)/run)
+
+# Release 1.2 metal-only routing: the edit list GAIN_EDITS applied to the
+# routed 1.1 DEF. The new connections are routed on M2 to M5 in a scratch
+# session that holds all other wiring, and spliced into the patched DEF.
+GAIN_ROUTE_DIR ?= build/gain_route_dev
+GAIN_ROUTE_THREADS := 4
+GAIN_ROUTE_START := $(HOLD_DIR)/10_final.def
+GAIN_ROUTE_CASES := tests/cases/metal_eco
+metal_eco_text = python3 scripts/metal_eco_splice.py
+metal_eco_prepare = $(metal_eco_text) prepare --def $(GAIN_ROUTE_START) --edits $(1) --lef $(CELL_LEF) \
+	--out-def $(2)/patched.def --tasks $(2)/tasks.txt --state $(2)/state.json
+
+.PHONY: gain-route-dev
+gain-route-dev:
+ifneq ($(FLOW_THREADS),$(GAIN_ROUTE_THREADS))
+	@$(MAKE) --no-print-directory FLOW_THREADS=$(GAIN_ROUTE_THREADS) $@
+else
+	@test -n "$(GAIN_EDITS)" || { echo "gain-route-dev: give the edit list as GAIN_EDITS=FILE"; exit 1; }
+	@mkdir -p $(GAIN_ROUTE_DIR)/logs $(GAIN_ROUTE_DIR)/bad
+	@start=$$(date +%s); \
+	  $(call metal_eco_prepare,$(GAIN_EDITS),$(GAIN_ROUTE_DIR)) || exit 1; \
+	  METAL_ECO_LEFS="$(CELL_LEF)" METAL_ECO_DEF=$(GAIN_ROUTE_DIR)/patched.def METAL_ECO_TASKS=$(GAIN_ROUTE_DIR)/tasks.txt \
+	  METAL_ECO_SCRATCH=$(GAIN_ROUTE_DIR)/scratch.def METAL_ECO_DRC=$(GAIN_ROUTE_DIR)/route_drc.rpt \
+	  METAL_ECO_RESULT=$(GAIN_ROUTE_DIR)/route.txt \
+	  $(call run_layout_script,-log $(GAIN_ROUTE_DIR)/logs/metal_eco.log flow/eco/metal_eco.tcl) > /dev/null \
+	    || { tail -5 $(GAIN_ROUTE_DIR)/logs/metal_eco.log; exit 1; }; \
+	  $(metal_eco_text) splice --base-def $(GAIN_ROUTE_DIR)/patched.def --scratch-def $(GAIN_ROUTE_DIR)/scratch.def \
+	    --state $(GAIN_ROUTE_DIR)/state.json --lef $(CELL_LEF) --out-def $(GAIN_ROUTE_DIR)/10_final.def \
+	    --report $(GAIN_ROUTE_DIR)/metal_eco.rpt \
+	    --violations "$$(sed -n 's/^violations //p' $(GAIN_ROUTE_DIR)/route.txt)" \
+	    --route-seconds "$$(sed -n 's/^route_seconds //p' $(GAIN_ROUTE_DIR)/route.txt)" || exit 1; \
+	  echo "gain-route-dev: $(GAIN_ROUTE_DIR)/10_final.def in $$(($$(date +%s) - $$start)) s"
+	@for case in unknown_instance unknown_pin unparsed; do \
+	  log=$(GAIN_ROUTE_DIR)/logs/bad_$$case.log; \
+	  if $(call metal_eco_prepare,$(GAIN_ROUTE_CASES)/$$case.txt,$(GAIN_ROUTE_DIR)/bad) > $$log 2>&1; then \
+	    echo "metal_eco passed the bad edit list $$case"; exit 1; fi; \
+	  text="$$(sed -n "s/^$$case //p" $(GAIN_ROUTE_CASES)/expect.txt)"; \
+	  test -n "$$text" || { echo "metal_eco: no message for $$case in $(GAIN_ROUTE_CASES)/expect.txt"; exit 1; }; \
+	  grep -qF -- "$$text" $$log || { cat $$log; echo "metal_eco failed $$case without '$$text'"; exit 1; }; \
+	  echo "metal_eco rejects $$case, as it must"; \
+	done
+endif

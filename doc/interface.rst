@@ -248,13 +248,13 @@ runs.
 ========================  =====  ======  ====  ============================================
 register                  addr   side    acc   fields
 ========================  =====  ======  ====  ============================================
-``ID``                    0x000  APB     RO    ``0x5EA1_0110`` (release 1.0: ``0x5EA1_0100``)
+``ID``                    0x000  APB     RO    ``0x5EA1_0120`` (1.0: ``0x5EA1_0100``, 1.1: ``0x5EA1_0110``)
 ``BIST_CONTROL``          0x004  APB     WO    bit 0 ``start`` (write 1 to start; reads 0)
 ``BIST_STATUS``           0x008  APB     RO    bit 0 ``done``, bit 1 ``busy``, bit 2 ``aborted``, bit 3 ``any_fail``
 ``BIST_FAIL``             0x00C  APB     RO    bits 19:0 fail flags of the last run
 ``STATUS``                0x010  core    RO    bit 0 ``order_error`` (sticky), bit 1 ``filled`` (44 lines in), bits 31:16 lines since reset or BIST, saturating at 65535
 ``STATUS_CLEAR``          0x014  core    WO    bit 0 clears ``order_error``
-``SEAM_HOLD``             0x018  core    RW    bits 4:0 ``hold``, one bit per seam; reset 0 by the core reset only
+``SEAM_HOLD``             0x018  core    RW    bits 4:0 ``hold``, one bit per seam, bit 8 ``gain_only``; reset 0 by the core reset only
 ``INIT_DISPLACEMENT(s)``  0x100  core    RW    bits 15:0 ``dx``, 31:16 ``dy``; reset 0
                           + 16s
 ``INIT_GAIN_OFFSET(s)``   0x104  core    RW    bits 15:0 ``gain``, 31:16 ``offset``; reset gain 4096, offset 0
@@ -279,8 +279,10 @@ Seam hold
 ``SEAM_HOLD`` lets firmware keep a seam at a fixed alignment. Factory
 calibration uses it to blend at a displacement that it has programmed, and
 firmware sets it on scenes without texture to keep the last good estimate.
-Bits 31:5 read 0 and ignore writes. The register is cleared by the core
-reset and kept by an APB reset alone.
+Bit 8, ``gain_only``, narrows the hold of every held seam to its gain and
+offset (see "Gain-only hold" below). Bits 31:9 and 7:5 read 0 and ignore
+writes. The register is cleared by the core reset and kept by an APB reset
+alone.
 
 The engine samples seam ``s``'s bit once, when it starts that seam's line,
 and the sampled bit stays with the line, so a line is never half held. A held
@@ -314,6 +316,31 @@ To blend a seam at a programmed displacement, firmware
 Every line of the seam is then blended at exactly those values until the bit
 is cleared.
 
+Gain-only hold
+~~~~~~~~~~~~~~
+
+Flat-field calibration wants a seam's photometric correction fixed while its
+geometry keeps being tracked, because the web wanders sideways during the
+calibration scan. With ``gain_only`` set, a held seam keeps only its gain and
+offset. The engine samples ``gain_only`` together with the seam's hold bit at
+the line start, and the sampled value travels with the line like the hold
+bit. A held line with ``gain_only`` set
+
+* is estimated, warped and blended like an unheld line, at the displacement
+  that its iterations find,
+* updates the seam's displacement as usual, so ``DISPLACEMENT(s)`` moves,
+* does not step the gain-offset tracker, so ``GAIN_OFFSET(s)`` keeps the
+  held gain and offset, and the strip is blended with them, and
+* reports the new ``dx`` and ``dy`` in its record with the held ``gain`` and
+  ``offset``.
+
+With ``gain_only`` clear, hold is exactly as described above. ``gain_only``
+has no effect on a seam whose hold bit is clear, and none on a refill: a
+refill loads ``INIT_*`` only into seams whose hold bit is clear, whatever
+``gain_only`` says. To calibrate the gain of seam ``s`` while it tracks the
+web, firmware loads the gain and offset as in steps 1 to 3 above and then
+writes ``SEAM_HOLD`` with bit ``s`` and bit 8 set (0x104 for seam 2).
+
 Requests that meet
 ------------------
 
@@ -329,8 +356,11 @@ APB start and ``bist_start`` in one cycle         one run
 INIT write while a seam estimates                 takes effect after the next reset or BIST run
 ``STATUS_CLEAR`` and a new order error            the error stays set
 ``SEAM_HOLD`` write during a seam's line          takes effect at the seam's next line start; the line in flight keeps its sampled bit
+``gain_only`` changed during a seam's line        takes effect at the seam's next line start, with the hold bit; the line in flight keeps both sampled bits
+``gain_only`` set with no hold bit set            no effect on any line; the bit reads back as written
 ``SEAM_HOLD`` write during a refill               a seam whose bit is set stops following ``INIT_*`` and keeps the values loaded so far
 BIST start with seams held                        held seams keep their state across the run; the others are refilled from ``INIT_*``
+BIST start with a seam held and ``gain_only`` set  as with ``gain_only`` clear: the held seam keeps its displacement, gain and offset across the run
 core reset alone during a ``SEAM_HOLD`` access    ``pslverr`` or the normal result, as for any core register; the register reads 0 after the reset
 APB reset alone during a ``SEAM_HOLD`` access     the access is lost or its write takes effect, as for any core register; the register keeps its value
 ================================================  ===============================================

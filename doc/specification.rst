@@ -315,3 +315,34 @@ only the nets that it changes. Its targets are those of release 1.0, and in
 addition no moved cell, at most about 2% of the cells added (spares included)
 and of the nets rerouted, and a worst setup slack of at least +50 ps at SS.
 The run record is ``runs/eco_seam_hold.rst``.
+
+Release 1.2
+-----------
+
+Release 1.2 adds gain-only hold, which factory flat-field calibration needs
+(section "Gain-only hold" of :doc:`interface`). Against release 1.1 it
+changes the following, and nothing else:
+
+=====================  ================================================================
+item                   release 1.2
+=====================  ================================================================
+registers              ``SEAM_HOLD`` bit 8 ``gain_only``, read-write, cleared by the core reset only
+``ID``                 ``0x5EA1_0120`` in place of ``0x5EA1_0110``
+engine                 ``gain_only`` is sampled with the hold bit at the line start; a held line with it set keeps its gain and offset and updates its displacement
+refill                 unchanged: loads ``INIT_*`` only into seams whose hold bit is clear
+cycles                 unchanged, 7,606 per line on the workload and 2,618 for a BIST run
+ports, pins, outline   unchanged
+layout                 a metal-only ECO on the routed release 1.1 database, built from its spare cells
+=====================  ================================================================
+
+The change is made the way a late change is made when the base masks must
+not be touched. Releases 1.0 and 1.1 stay as they are, so that ``make final``
+and ``make hold-final`` still build their layouts, and the 1.2 changes are
+patches in ``eco/gain_hold/`` applied after those of ``eco/seam_hold/``. The
+new logic is built from the spare groups that release 1.1 placed. No cell is
+added, removed, moved or resized, and only V1 to V4 and M2 to M5 may change.
+The targets are those of release 1.0, and in addition at most 100 nets
+rerouted, a worst setup slack of at least +50 ps at SS, hold met at every
+corner with spare buffers or longer routes as the only repair, the chain
+lengths of 1.1 and no worse clock slew at TT than 1.1's. The run record is
+``runs/eco_gain_hold.rst``.

@@ -325,6 +325,103 @@ cells is a spare flop's scan hop, which the hold stage left at +10.0 ps at
 FF. In 1.0 the same sequencer registers had +154.1 ps of setup at SS on
 sign-off's parasitics.
 
+Closure timing of the 1.1 layout
+--------------------------------
+
+``make closure-timing`` times the routed 1.1 block in the same 13 sessions
+as release 1.0, on the flow's extraction and on the parasitics of the hold
+configuration's record run, which signed off the same ``10_final.def``
+(SHA-256 ``041b5396...``). The target only reads its build folder. Its one
+prerequisite, ``final.spef``, has no rule, so ``make -n`` lists only the
+timing sessions and the reader. We wrote the reports to a folder of their own::
+
+    make closure-timing BUILD_DIR=build/seam_hold CLOSURE_DIR=build/closure_dev/1.1 \
+      CLOSURE_SIGNOFF=build/signoff/hold_record CLOSURE_BEFORE=build/seam_aligner FLOW_THREADS=4
+
+The sessions took 80 s and the whole target 86 s on 4 threads, and every
+bad case of the target failed with its own message. The same command works
+for 1.2 or any other layout. ``BUILD_DIR`` must hold ``10_final.odb`` and
+``final.spef``, ``CLOSURE_BEFORE`` names the earlier layout's folder, and
+``CLOSURE_SIGNOFF`` names a sign-off run with ``parasitics/SS.spef``,
+``parasitics/FF.spef`` and the slack figures in ``report.json``. The target
+also ran unchanged on a folder that held only links to those two files.
+
+Worst slack of each class of path with sign-off's parasitics, in ps, as in
+"Release 1.0", section "H5. Estimates marked". The macro figures rest on the
+typical views derated by 10% and are estimates:
+
+=====  ======  ===========  ==============  ==========  ==========  =============  =========
+mode   corner  setup macro  setup register  setup port  hold macro  hold register  hold port
+=====  ======  ===========  ==============  ==========  ==========  =============  =========
+func   SS      +497.2       +77.7           +76.1       +50.0       +16.2          +13.2
+func   FF      +706.8       +251.2          +197.6      +3.0        +1.0           +1.8
+shift  SS      +9,128.7     +4,622.5        +6,550.1    +50.0       +16.2          +13.2
+shift  FF      +9,495.6     +4,751.4        +6,969.6    +3.0        +1.0           +1.8
+bist   SS      +314.7       +77.7           +76.1       +50.0       +16.2          +13.2
+bist   FF      +593.2       +251.2          +197.6      +3.0        +1.0           +1.8
+=====  ======  ===========  ==============  ==========  ==========  =============  =========
+
+Each class's worst path was checked to be of its class, and the worst
+class equals the design's worst. With sign-off's parasitics every worst
+slack lies within 0.45 ps of the figure that sign-off recorded (func SS
+setup +76.08 ps against +75.79 ps). The flow's extraction reads it 3.5 ps
+lower (+72.32 ps).
+
+Against release 1.0, with 1.0 from the same target on the release layout
+(*flow* marks the flow's extraction, the rest use sign-off's):
+
+==========================================  ==============  ==============
+figure                                      1.0             1.1
+==========================================  ==============  ==============
+macro paths, setup, func SS                 +495.7 ps       +497.2 ps
+macro paths, setup, bist SS                 +319.8 ps       +314.7 ps
+macro paths, hold, func FF                  +3.8 ps         +3.0 ps
+macro paths, hold, func FF (flow)           +1.1 ps         +0.4 ps
+register paths, setup, func SS              +79.6 ps        +77.7 ps
+port paths, setup, shift SS                 +6,603.6 ps     +6,550.1 ps
+registers' mean clock arrival, SS (flow)    344.9 ps        345.1 ps
+macro lead, SS (flow)                       +47.4 to +69.4  +46.4 to +68.9
+macro lead mean and spread, SS (flow)       +57.1, 21.9 ps  +56.1, 22.5 ps
+macro lead, FF (flow)                       +24.1 to +39.9  +23.6 to +39.7
+``rx_data[15]`` hold, FF (flow)             +13.4 ps        +8.8 ps
+``rx_ready`` hold, FF (flow)                +54.8 ps        +48.8 ps
+==========================================  ==============  ==============
+
+The ten worst func setup endpoints at SS (flow) are those of 1.0, with the
+same cells, the same thresholds and the same wire. Their slacks moved by
+-1.6 to +1.1 ps, and the worst is still the sequencer to engine lane 2
+(``upper_2[17]``, +72.3 ps against +73.4 ps).
+
+The macro clock branch has the same buffers and wire as in 1.0, but every
+macro pin's clock arrives 0.7 to 1.8 ps later at SS and 0.2 to 1.3 ps later
+at FF. The branch's 134.5 um net ``clknet_1_0_0_macro_clock_net`` gained
+1.1 fF (21.1 to 22.2 fF in the flow's SPEF) from the ECO's wires routed
+beside it. The later clocks take up to 1.2 ps off hold into the macros at
+FF. The tightest is now ``g_seam[0]`` even ``wd_in[6]`` at +0.4 ps (flow),
+the block's worst hold on that extraction. With sign-off's parasitics the
+block's worst hold is still the blend lane path, at +1.03 ps.
+
+The spare flops load the register tree's leaves. ``clknet_leaf_107_clk``
+took the eight flops of four spare groups, and its fanout went from 17 to 25
+and its load from 14.4 to 32.9 fF. The clock of
+``g_seam[4].u_slice/test_data_q`` on that leaf now arrives 9.5 ps later at
+SS, and the slower edge adds 5.2 ps of clock-to-output. Its path to the
+``g_seam[4]`` reference macro became bist's worst into a macro (+305.6 ps,
+flow), 14.1 ps worse than the same path in 1.0. ``rx_data[15]`` lost 4.6 ps
+of hold at FF the same way, since its register hangs on
+``clknet_leaf_56_clk``, which took the flops of spare groups 0 and 2.
+
+``rx_ready`` lost 6 ps of both setup and hold at FF for another reason. The
+port budgets count from the registers' mean clock arrival through a
+reference register, and with the mean 0.1 ps later the timer now reports
+``g_seam[3].u_slice/ref_q[87]`` there instead of
+``u_engine/u_gather/u_above/pixels_q[406]``. It shares less clock path with
+``rx_ready_q``, so the reconvergence pessimism removed falls from 15.0 to
+8.3 ps. The worst shift path from a port (+6.55 ns) now ends at the enable
+of ``u_regs/g_seam[0].u_displacement_gate`` instead of
+``g_seam[3].u_slice/bist_fail[0]``, both from ``rst_n``. We did not trace it
+further, since it keeps 6.5 ns.
+
 What failed or went unchecked
 -----------------------------
 

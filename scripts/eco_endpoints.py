@@ -2,6 +2,7 @@
 """Changed endpoints of a functional ECO, from the released and the patched netlist."""
 
 import argparse
+import fnmatch
 import json
 import os
 import re
@@ -353,8 +354,10 @@ def parse(options):
     if unknown or len(set(changed)) != len(changed):
         print(f"ERROR: points that differ are unknown or repeated: {(unknown or changed)[:4]}")
         return 2
-    if points["removed"]:
-        print(f"ERROR: endpoints only in the released netlist: {', '.join(points['removed'][:8])}")
+    spares = [name for name in points["removed"] if any(fnmatch.fnmatchcase(name, glob) for glob in options.spare)]
+    removed = [name for name in points["removed"] if name not in spares]
+    if removed:
+        print(f"ERROR: endpoints only in the released netlist: {', '.join(removed[:8])}")
         return 1
     if points["clock_changes"]:
         for name, old, new in points["clock_changes"][:8]:
@@ -372,10 +375,11 @@ def parse(options):
     lines.extend(f"changed {name}" for name in sorted(changed))
     lines.extend(f"new {name}" for name in points["new"])
     lines.extend(f"cell {box} {points['masters'][box]}" for box in points["new_boxes"])
+    lines.extend(f"spare {name}" for name in spares)
     with open(options.out, "w") as stream:
         stream.write("\n".join(lines) + "\n")
     print(f"eco_endpoints: {len(compared)} compared in {len(rounds)} rounds, {len(changed)} changed, "
-          f"{len(points['new'])} new, {len(points['new_boxes'])} new cells that hold state")
+          f"{len(points['new'])} new, {len(points['new_boxes'])} new cells that hold state, {len(spares)} unused spare inputs")
     return 0
 
 
@@ -416,6 +420,8 @@ def main():
     command.add_argument("--patterns", required=True)
     command.add_argument("--folder", required=True)
     command.add_argument("--out", required=True)
+    command.add_argument("--spare", action="append", default=[],
+                         help="endpoints of unused spare cells, only in the released netlist (glob)")
     options = parser.parse_args()
     try:
         if options.command == "cut":
