@@ -191,18 +191,22 @@ def main():
         print(f"ERROR: {error}")
         return 1
 
-    drivers, loads = {}, {}
+    # Every changed or new net ends with one driver and at least one load
+    final = dict(pin_net)
     for name, pin, net, _ in edits:
-        if pin in OUTPUTS:
-            drivers.setdefault(net, []).append(f"{name}/{pin}")
-        else:
-            loads.setdefault(net, []).append(f"{name}/{pin}")
-    for net in sorted(set(drivers) | set(loads)):
-        if net.startswith("eco12_") and (len(drivers.get(net, [])) != 1 or not loads.get(net)):
-            print(f"ERROR: new net {net} has drivers {drivers.get(net, [])} and loads {loads.get(net, [])}")
+        final[(name, pin)] = net
+    touched = {net for _, _, net, _ in edits} | {pin_net[(name, pin)] for name, pin, _, _ in edits
+                                                   if (name, pin) in pin_net}
+    drivers, loads = {}, {}
+    for (name, pin), net in final.items():
+        if net in touched:
+            (drivers if pin in OUTPUTS else loads).setdefault(net, []).append(f"{name}/{pin}")
+    for net in sorted(touched):
+        if len(drivers.get(net, [])) != 1:
+            print(f"ERROR: net {net} would have the drivers {drivers.get(net, [])}")
             return 1
-        if not net.startswith("eco12_") and net in drivers:
-            print(f"ERROR: {net} of the netlist would get a second driver {drivers[net]}")
+        if net.startswith("eco12_") and not loads.get(net):
+            print(f"ERROR: new net {net} has no load")
             return 1
 
     with open(options.edits, "w") as stream:

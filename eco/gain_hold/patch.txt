@@ -28,24 +28,26 @@ cell line_gain_only_reset NOR2 near=line_gain_only A=rst B=eco12_line_gain_only_
 cell line_gain_only_load AO22 near=line_gain_only,eco_139 A1=eco_net_146 A2=gain_only_q.QN B1=net10689 B2=line_gain_only.QN Y=eco12_line_gain_only_next
 
 # Displacement side: the seam gate enables and the stored/solved select see
-# line_held & ~line_gain_only, inverted like net10673 (~line_held) that they
-# leave. The gain side (eco_2, eco_5) and line_held's own loop (eco_312) stay.
-cell hold_displacement NAND2 near=eco_312,eco_24,eco_126,eco_132 A=eco_net_319 B=line_gain_only.QN Y=eco12_hold_displacement_n
-move eco_125 A3 eco12_hold_displacement_n
-move eco_126 A3 eco12_hold_displacement_n
-move eco_128 A3 eco12_hold_displacement_n
-move eco_130 A3 eco12_hold_displacement_n
-move eco_132 A3 eco12_hold_displacement_n
-move eco_24 B eco12_hold_displacement_n
+# line_held & ~line_gain_only, inverted as net10673 (~line_held) was. The
+# NAND2 takes over net10673, whose wire to those loads stays, and its
+# buffer moves with the gain side (eco_2, eco_5) and line_held's own loop
+# (eco_312) onto a new net. The old net's M2 runs over some of the
+# displacement pins, which a new via could not reach.
+cell hold_displacement NAND2 near=eco_312,eco_24,eco_126,eco_132 A=eco_net_319 B=line_gain_only.QN Y=net10673
+move rebuffer11853 Y eco12_line_held_n
+move eco_2 A eco12_line_held_n
+move eco_5 A eco12_line_held_n
+move eco_312 A eco12_line_held_n
 
 # Read-back of bit 8: ack_rdata_q[8] takes read_data[8] | (is_seam_hold & gain_only),
-# with is_seam_hold from eco_net_210
-cell read_bit8 AO22 near=_096978_,eco_203,u_regs/ack_rdata_q[8]$_DFF_P_ A1=_053853_ A2=read_bit8.TIEHI B1=eco_net_210 B2=eco12_gain_only Y=eco12_read_data_8
+# with is_seam_hold from eco_net_210. The AO22 takes over the net into the
+# flop's D, whose wire stays, and the old driver moves onto a new net.
+cell read_bit8 AO22 near=_096978_,eco_203,u_regs/ack_rdata_q[8]$_DFF_P_ A1=eco12_read_data_8 A2=read_bit8.TIEHI B1=eco_net_210 B2=eco12_gain_only Y=_053853_
 cell gain_only_value INV near=read_bit8 A=gain_only_q.QN Y=eco12_gain_only
-move u_regs/ack_rdata_q[8]$_DFF_P_ D eco12_read_data_8
+move _096978_ Y eco12_read_data_8
 
 # ID 0x5EA1_0120: prdata_q[4] loses the ID term (_037827_, the local read of
 # ID), and prdata_q[5] gains it, from the group nearest the APB bridge
-cell id_bit5 AO22 group=apb near=_092739_,u_apb/prdata_q[5]$_DFF_P_ A1=_048886_ A2=id_bit5.TIEHI B1=_037827_ B2=id_bit5.TIEHI Y=eco12_prdata_5
-move u_apb/prdata_q[5]$_DFF_P_ D eco12_prdata_5
+cell id_bit5 AO22 group=apb near=_092739_,u_apb/prdata_q[5]$_DFF_P_ A1=eco12_prdata_5 A2=id_bit5.TIEHI B1=_037827_ B2=id_bit5.TIEHI Y=_048886_
+move _092739_ Y eco12_prdata_5
 move eco_1 C id_bit5.TIELO
