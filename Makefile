@@ -281,7 +281,8 @@ ci:
 
 # The project's own checks on the routed block first, then the whole
 # sign-off run, and last the read-back of the plain SDCs against that run;
-# the clock-tree report is for the run record.
+# the clock-tree report is for the run record. Releases 1.1 and 1.2 follow,
+# each built on the one before.
 SIGNOFF_OUT ?= build/signoff/$(BLOCK)
 
 signoff: views check-floorplan check-floorplan-routed check-views-lef
@@ -294,6 +295,7 @@ signoff: views check-floorplan check-floorplan-routed check-views-lef
 	signoff run signoff/$(BLOCK).toml -j $(FLOW_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory check-views-timing SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json
 	$(MAKE) --no-print-directory signoff-hold
+	$(MAKE) --no-print-directory signoff-gain
 
 # Release 1.1: the same checks on the ECO layout, whose stages make runs
 # only through hold-final, then its sign-off run and read-back
@@ -913,21 +915,26 @@ gain-patch-equiv: $(GAIN_EDITS) $(GAIN_PROOF_NETLIST)
 
 # Release 1.2 metal-only routing: the edit list GAIN_EDITS applied to the
 # routed 1.1 DEF. The new connections are routed on M2 to M5 in a scratch
-# session that holds all other wiring, and spliced into the patched DEF.
-GAIN_ROUTE_DIR ?= build/gain_route_dev
+# session that holds all other wiring, and spliced into the patched DEF. The
+# router's checker then runs on 1.1 and on the spliced DEF in boxes around
+# the changed wiring, and any violation that 1.1 lacks stops the stage.
+GAIN_ROUTE_DIR ?= $(GAIN_DIR)/route
 GAIN_ROUTE_THREADS := 4
 GAIN_ROUTE_START := $(HOLD_DIR)/10_final.def
 GAIN_ROUTE_CASES := tests/cases/metal_eco
 metal_eco_text = python3 scripts/metal_eco_splice.py
 metal_eco_prepare = $(metal_eco_text) prepare --def $(GAIN_ROUTE_START) --edits $(1) --lef $(CELL_LEF) \
 	--out-def $(2)/patched.def --tasks $(2)/tasks.txt --state $(2)/state.json
+# $(1) the DEF, $(2) the boxes, $(3) the checker report, $(4) the log
+metal_eco_check = METAL_ECO_LEFS="$(CELL_LEF)" METAL_ECO_DEF=$(1) METAL_ECO_BOXES=$(2) METAL_ECO_CHECK=$(3) \
+	  $(call run_layout_script,-log $(4) flow/eco/metal_eco.tcl) > /dev/null || { tail -5 $(4); exit 1; }
 
-.PHONY: gain-route-dev
-gain-route-dev:
+.PHONY: gain-route
+gain-route:
 ifneq ($(FLOW_THREADS),$(GAIN_ROUTE_THREADS))
 	@$(MAKE) --no-print-directory FLOW_THREADS=$(GAIN_ROUTE_THREADS) $@
 else
-	@test -n "$(GAIN_EDITS)" || { echo "gain-route-dev: give the edit list as GAIN_EDITS=FILE"; exit 1; }
+	@test -n "$(GAIN_EDITS)" || { echo "gain-route: give the edit list as GAIN_EDITS=FILE"; exit 1; }
 	@mkdir -p $(GAIN_ROUTE_DIR)/logs $(GAIN_ROUTE_DIR)/bad
 	@start=$$(date +%s); \
 	  $(call metal_eco_prepare,$(GAIN_EDITS),$(GAIN_ROUTE_DIR)) || exit 1; \
@@ -941,7 +948,29 @@ else
 	    --report $(GAIN_ROUTE_DIR)/metal_eco.rpt \
 	    --violations "$$(sed -n 's/^violations //p' $(GAIN_ROUTE_DIR)/route.txt)" \
 	    --route-seconds "$$(sed -n 's/^route_seconds //p' $(GAIN_ROUTE_DIR)/route.txt)" || exit 1; \
-	  echo "gain-route-dev: $(GAIN_ROUTE_DIR)/10_final.def in $$(($$(date +%s) - $$start)) s"
+	  $(metal_eco_text) boxes --old-def $(GAIN_ROUTE_START) --new-def $(GAIN_ROUTE_DIR)/10_final.def \
+	    --out $(GAIN_ROUTE_DIR)/check_boxes.txt || exit 1; \
+	  $(call metal_eco_check,$(GAIN_ROUTE_START),$(GAIN_ROUTE_DIR)/check_boxes.txt,$(GAIN_ROUTE_DIR)/check_1_1.rpt,$(GAIN_ROUTE_DIR)/logs/check_1_1.log); \
+	  $(call metal_eco_check,$(GAIN_ROUTE_DIR)/10_final.def,$(GAIN_ROUTE_DIR)/check_boxes.txt,$(GAIN_ROUTE_DIR)/check_1_2.rpt,$(GAIN_ROUTE_DIR)/logs/check_1_2.log); \
+	  $(metal_eco_text) judge --old-report $(GAIN_ROUTE_DIR)/check_1_1.rpt --new-report $(GAIN_ROUTE_DIR)/check_1_2.rpt \
+	    --scratch-report $(GAIN_ROUTE_DIR)/route_drc.rpt --state $(GAIN_ROUTE_DIR)/state.json \
+	    --report $(GAIN_ROUTE_DIR)/metal_eco.rpt || exit 1; \
+	  echo "gain-route: $(GAIN_ROUTE_DIR)/10_final.def in $$(($$(date +%s) - $$start)) s"
+	@# A piece laid onto its neighbour must fail the check
+	@bad=$(GAIN_ROUTE_DIR)/bad; \
+	  python3 $(GAIN_ROUTE_CASES)/move_piece.py --old-def $(GAIN_ROUTE_START) --new-def $(GAIN_ROUTE_DIR)/10_final.def \
+	    --out-def $$bad/moved.def > $(GAIN_ROUTE_DIR)/logs/bad_moved.log 2>&1 || { cat $(GAIN_ROUTE_DIR)/logs/bad_moved.log; exit 1; }; \
+	  $(metal_eco_text) boxes --old-def $(GAIN_ROUTE_START) --new-def $$bad/moved.def --out $$bad/check_boxes.txt \
+	    >> $(GAIN_ROUTE_DIR)/logs/bad_moved.log || exit 1; \
+	  $(call metal_eco_check,$(GAIN_ROUTE_START),$$bad/check_boxes.txt,$$bad/check_1_1.rpt,$$bad/check_1_1.log); \
+	  $(call metal_eco_check,$$bad/moved.def,$$bad/check_boxes.txt,$$bad/check_1_2.rpt,$$bad/check_1_2.log); \
+	  cp $(GAIN_ROUTE_DIR)/metal_eco.rpt $$bad/metal_eco.rpt; \
+	  if $(metal_eco_text) judge --old-report $$bad/check_1_1.rpt --new-report $$bad/check_1_2.rpt \
+	      --report $$bad/metal_eco.rpt >> $(GAIN_ROUTE_DIR)/logs/bad_moved.log 2>&1; then \
+	    echo "metal_eco passed a piece moved onto its neighbour"; exit 1; fi; \
+	  grep -q "violations in the merged layout that the routed block has not" $(GAIN_ROUTE_DIR)/logs/bad_moved.log \
+	    || { cat $(GAIN_ROUTE_DIR)/logs/bad_moved.log; exit 1; }; \
+	  echo "metal_eco rejects a piece moved onto its neighbour, as it must"
 	@for case in unknown_instance unknown_pin unparsed; do \
 	  log=$(GAIN_ROUTE_DIR)/logs/bad_$$case.log; \
 	  if $(call metal_eco_prepare,$(GAIN_ROUTE_CASES)/$$case.txt,$(GAIN_ROUTE_DIR)/bad) > $$log 2>&1; then \
@@ -952,3 +981,215 @@ else
 	  echo "metal_eco rejects $$case, as it must"; \
 	done
 endif
+
+# Release 1.2 vectors, checked as hold-cases-check does for 1.1: the patched
+# model of build/gain_hold/src writes every scene and held case again, and a
+# copy changed by each sed script of tests/cases/gain_cases must then fail.
+GAIN_CASES_SCRATCH ?= $(GAIN_DIR)/cases_check
+GAIN_BAD_CASES := tests/cases/gain_cases
+
+# $(1) the folder of cases that must equal the model's
+gain_cases_compare = names=$$(ls $(GAIN_CASES_SCRATCH)/cases); \
+	  test -n "$$names" || { echo "gain-cases-check: no case written"; exit 1; }; \
+	  for name in $$names; do \
+	    diff -r $(GAIN_CASES_SCRATCH)/cases/$$name $(1)/$$name > $(GAIN_CASES_SCRATCH)/$$name.diff 2>&1 || { \
+	      head -4 $(GAIN_CASES_SCRATCH)/$$name.diff; echo "gain-cases-check: $(1)/$$name differs from the model"; exit 1; }; \
+	  done; \
+	  for file in $$(grep -rlF -m1 --exclude-dir=hold_cases --exclude-dir=gain_cases "Generated by $(HOLD_GENERATOR)" $(1)); do \
+	    name=$$(basename $$(dirname $$file)); \
+	    test -d $(GAIN_CASES_SCRATCH)/cases/$$name || { echo "gain-cases-check: $$file is written by no scene or case"; exit 1; }; \
+	  done; \
+	  echo "gain-cases-check: $$(echo $$names | wc -w) folders of $(1) equal the model's"
+
+.PHONY: gain-cases-check gain-cases-check-bad
+
+gain-cases-check: $(GAIN_SRC)/.done
+	rm -rf $(GAIN_CASES_SCRATCH)
+	mkdir -p $(GAIN_CASES_SCRATCH)
+	cp -r $(GAIN_SRC)/model $(GAIN_CASES_SCRATCH)/model
+	cd $(GAIN_CASES_SCRATCH) && $(HOLD_GENERATOR) --output cases > generate.log
+	@$(call gain_cases_compare,$(GAIN_SRC)/tests/cases)
+	$(MAKE) --no-print-directory gain-cases-check-bad
+
+gain-cases-check-bad:
+	rm -rf $(GAIN_CASES_SCRATCH)/bad
+	cp -r $(GAIN_SRC)/tests/cases $(GAIN_CASES_SCRATCH)/bad
+	@scripts=$$(cd $(GAIN_BAD_CASES) && ls */*.sed); test -n "$$scripts" || { echo "gain-cases-check: no bad case"; exit 1; }; \
+	  for script in $$scripts; do \
+	    vectors=$(GAIN_CASES_SCRATCH)/bad/$${script%.sed}.hex; \
+	    sed -i -f $(GAIN_BAD_CASES)/$$script $$vectors || exit 1; \
+	    if cmp -s $$vectors $(GAIN_SRC)/tests/cases/$${script%.sed}.hex; then \
+	      echo "gain-cases-check: $(GAIN_BAD_CASES)/$$script changed nothing"; exit 1; fi; \
+	  done
+	@if ( $(call gain_cases_compare,$(GAIN_CASES_SCRATCH)/bad) ) > $(GAIN_CASES_SCRATCH)/bad.log 2>&1; then \
+	  cat $(GAIN_CASES_SCRATCH)/bad.log; echo "gain-cases-check passed the vectors that $(GAIN_BAD_CASES) changes"; exit 1; \
+	fi
+	@grep -q "differs from the model" $(GAIN_CASES_SCRATCH)/bad.log || { \
+	  cat $(GAIN_CASES_SCRATCH)/bad.log; echo "gain-cases-check failed $(GAIN_BAD_CASES) for another reason"; exit 1; }
+	@cat $(GAIN_CASES_SCRATCH)/bad.log
+	@echo "gain-cases-check rejects the vectors that $(GAIN_BAD_CASES) changes, as it must"
+
+# Layer checks of a metal-only ECO
+# The DEF comparison fails on a changed cell or on any change of a held
+# layer. The GDS XOR gives the layers whose masks change.
+LAYER_CHECKS_DIR ?= build/layer_checks_dev
+LAYER_HELD ?= M1 V5 M6 V6 M7 V7 M8 V8 M9
+DEF_START ?= $(HOLD_DIR)/10_final.def
+DEF_FINAL ?=
+DEF_LAYERS_REPORT ?= $(LAYER_CHECKS_DIR)/def_layer_compare.rpt
+DEF_CASES := tests/cases/def_layer_compare
+DEF_CASE_SCRIPTS := $(sort $(wildcard $(DEF_CASES)/*.sed))
+def_layer_compare = python3 scripts/def_layer_compare.py --tech-lef $(HOLD_TECH_LEF) --held $(LAYER_HELD)
+
+.PHONY: check-def-layers check-def-layers-bad gds-xor gds-xor-bad
+
+check-def-layers:
+	@test -n "$(DEF_FINAL)" || { echo "check-def-layers: give the DEF after the ECO as DEF_FINAL=..."; exit 1; }
+	$(def_layer_compare) --start $(DEF_START) --final $(DEF_FINAL) --report $(DEF_LAYERS_REPORT)
+
+# Each case edits a copy of the 1.1 DEF with sed and must end with the exit
+# status and message that expect.txt gives for it. The 1.1 DEF against
+# itself must pass unchanged, and 1.0 against 1.1 must fail on added cells.
+check-def-layers-bad:
+	@mkdir -p $(LAYER_CHECKS_DIR)/def_cases
+	@test -n "$(DEF_CASE_SCRIPTS)" || { echo "check-def-layers-bad: no cases in $(DEF_CASES)"; exit 1; }
+	$(def_layer_compare) --start $(HOLD_DIR)/10_final.def --final $(HOLD_DIR)/10_final.def \
+	  --report $(LAYER_CHECKS_DIR)/def_cases/self.rpt
+	@grep -qx "nets whose wiring changed: 0" $(LAYER_CHECKS_DIR)/def_cases/self.rpt \
+	  || { echo "def_layer_compare found changed nets in the 1.1 DEF against itself"; exit 1; }
+	@for script in $(DEF_CASE_SCRIPTS); do \
+	  name=$$(basename $$script .sed); case_dir=$(LAYER_CHECKS_DIR)/def_cases; \
+	  expect=$$(grep "^$$name " $(DEF_CASES)/expect.txt); \
+	  test -n "$$expect" || { echo "check-def-layers-bad: $$name has no line in $(DEF_CASES)/expect.txt"; exit 1; }; \
+	  status=$$(echo "$$expect" | cut -d' ' -f2); message=$$(echo "$$expect" | cut -d' ' -f3-); \
+	  sed -f $$script $(HOLD_DIR)/10_final.def > $$case_dir/$$name.def || exit 1; \
+	  $(def_layer_compare) --start $(HOLD_DIR)/10_final.def --final $$case_dir/$$name.def \
+	    --report $$case_dir/$$name.rpt > $$case_dir/$$name.log 2>&1; result=$$?; \
+	  rm -f $$case_dir/$$name.def; \
+	  if [ $$result -ne $$status ]; then \
+	    cat $$case_dir/$$name.log; echo "def_layer_compare ended $$name with $$result, not $$status"; exit 1; \
+	  fi; \
+	  grep -qF -- "$$message" $$case_dir/$$name.log || { \
+	    cat $$case_dir/$$name.log; echo "def_layer_compare failed $$name without the message: $$message"; exit 1; }; \
+	  grep -F -- "$$message" $$case_dir/$$name.log | head -1; \
+	  echo "def_layer_compare rejects $$name, as it must"; \
+	done
+	@$(def_layer_compare) --start build/$(BLOCK)/10_final.def --final $(HOLD_DIR)/10_final.def \
+	  --report $(LAYER_CHECKS_DIR)/def_cases/release_1.0.rpt > $(LAYER_CHECKS_DIR)/def_cases/release_1.0.log 2>&1; \
+	  result=$$?; grep -E "cells? added" $(LAYER_CHECKS_DIR)/def_cases/release_1.0.log | head -1; \
+	  if [ $$result -ne 1 ] || ! grep -qE "cells? added" $(LAYER_CHECKS_DIR)/def_cases/release_1.0.log; then \
+	    cat $(LAYER_CHECKS_DIR)/def_cases/release_1.0.log; echo "def_layer_compare passed release 1.0 against 1.1"; exit 1; \
+	  fi; \
+	  echo "def_layer_compare rejects release 1.0 against 1.1, as it must"
+
+# GDS XOR, with the held layers given as LAYER_HELD
+GDS_START ?= $(HOLD_DIR)/10_final.gds
+GDS_FINAL ?=
+GDS_XOR_REPORT ?= $(LAYER_CHECKS_DIR)/gds_xor.rpt
+GDS_XOR_THREADS ?= 4
+GDS_CASES := tests/cases/gds_xor
+gds_xor = $(PYTHON_EXE) scripts/gds_xor.py --top $(BLOCK) --threads $(GDS_XOR_THREADS)
+
+gds-xor:
+	@test -n "$(GDS_FINAL)" || { echo "gds-xor: give the GDS after the ECO as GDS_FINAL=..."; exit 1; }
+	$(gds_xor) --start $(GDS_START) --final $(GDS_FINAL) --report $(GDS_XOR_REPORT) --held $(LAYER_HELD)
+
+# One standard cell of the 1.1 GDS moved by a site must change the base
+# layers and M1 and so fail; the 1.1 GDS against itself must change none.
+gds-xor-bad:
+	@mkdir -p $(LAYER_CHECKS_DIR)/gds_cases
+	$(gds_xor) --start $(HOLD_DIR)/10_final.gds --final $(HOLD_DIR)/10_final.gds \
+	  --report $(LAYER_CHECKS_DIR)/gds_cases/self.rpt --held $(LAYER_HELD)
+	@grep -qx "mask change list: none" $(LAYER_CHECKS_DIR)/gds_cases/self.rpt \
+	  || { echo "gds_xor found changes in the 1.1 GDS against itself"; exit 1; }
+	$(PYTHON_EXE) $(GDS_CASES)/move_one_site.py --gds $(HOLD_DIR)/10_final.gds \
+	  --out $(LAYER_CHECKS_DIR)/gds_cases/moved_cell.gds
+	@$(gds_xor) --start $(HOLD_DIR)/10_final.gds --final $(LAYER_CHECKS_DIR)/gds_cases/moved_cell.gds \
+	  --report $(LAYER_CHECKS_DIR)/gds_cases/moved_cell.rpt --held $(LAYER_HELD) \
+	  > $(LAYER_CHECKS_DIR)/gds_cases/moved_cell.log 2>&1; result=$$?; \
+	  rm -f $(LAYER_CHECKS_DIR)/gds_cases/moved_cell.gds; cat $(LAYER_CHECKS_DIR)/gds_cases/moved_cell.log; \
+	  if [ $$result -ne 1 ] || ! grep -q "held layer M1 (19/0) changed" $(LAYER_CHECKS_DIR)/gds_cases/moved_cell.log; then \
+	    echo "gds_xor passed a GDS with a moved cell"; exit 1; \
+	  fi; \
+	  for layer in Active GATE M1; do \
+	    grep -qE "^[0-9]+/[0-9]+ +$$layer +both +[1-9]" $(LAYER_CHECKS_DIR)/gds_cases/moved_cell.rpt \
+	      || { echo "gds_xor shows no change on $$layer for the moved cell"; exit 1; }; \
+	  done; \
+	  echo "gds_xor rejects the moved cell, as it must"
+
+# Release 1.2 layout
+# The routing stage applies the edit list to the routed 1.1 DEF: a pin that
+# leaves a net loses only its V1 and M2 stub, and each new connection is
+# routed on M2 to M5 in a scratch session that holds all other wiring, then
+# spliced in. The layer comparison with the 1.1 DEF is the stage's gate. The
+# spliced DEF becomes the fill database of the 1.2 folder, from which the
+# flow's final stage, GDS and views are made as for 1.0 and 1.1.
+GAIN_ROUTE_WORK := $(GAIN_DIR)/route
+GAIN_ROUTE_INPUTS = $(GAIN_ROUTE_START) $(GAIN_EDITS) flow/eco/metal_eco.tcl scripts/metal_eco_splice.py \
+	scripts/def_layer_compare.py $(GAIN_ROUTE_CASES)/*
+GAIN_LAYOUT_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(GAIN_DIR) -o $(GAIN_DIR)/9_fill.odb
+GAIN_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(GAIN_DIR) -o $(GAIN_DIR)/10_final.odb
+
+$(GAIN_DIR)/.gain_1_route.inputs: $(GAIN_EDITS) FORCE
+	$(call hash_inputs,$(GAIN_ROUTE_INPUTS))
+
+$(GAIN_DIR)/gain_1_route.def: $(GAIN_DIR)/.gain_1_route.inputs
+	$(MAKE) --no-print-directory gain-route GAIN_ROUTE_DIR=$(GAIN_ROUTE_WORK) GAIN_EDITS=$(GAIN_EDITS)
+	cp $(GAIN_ROUTE_WORK)/metal_eco.rpt $(GAIN_DIR)/reports/metal_eco.rpt
+	$(def_layer_compare) --max-nets 100 --start $(GAIN_ROUTE_START) --final $(GAIN_ROUTE_WORK)/10_final.def \
+	  --report $(GAIN_DIR)/reports/def_layers.txt
+	cp $(GAIN_ROUTE_WORK)/10_final.def $@
+
+$(GAIN_DIR)/.gain_2_load.inputs: $(GAIN_DIR)/gain_1_route.def FORCE
+	$(call hash_inputs,$(GAIN_DIR)/gain_1_route.def flow/gain/gain_2_load.tcl $(FLOW_SCRIPTS) $(SDC_FILE))
+
+$(GAIN_DIR)/9_fill.odb: private BUILD_DIR = $(GAIN_DIR)
+$(GAIN_DIR)/9_fill.odb: $(GAIN_DIR)/.gain_2_load.inputs
+	GAIN_ROUTE_DEF=$(GAIN_DIR)/gain_1_route.def $(PNR) -log $(GAIN_DIR)/logs/gain_2_load.log flow/gain/gain_2_load.tcl \
+	  > /dev/null || { tail -20 $(GAIN_DIR)/logs/gain_2_load.log; exit 1; }
+
+# Timing of the 1.2 layout on the flow's extraction: the worst setup and hold
+# of every mode at SS and FF, hold at least 0 ps everywhere
+$(GAIN_DIR)/reports/gain_3_timing.txt: $(GAIN_DIR)/10_final.odb flow/gain/gain_3_timing.tcl $(ECO_SCRIPTS)
+	BUILD_DIR=$(GAIN_DIR) $(PNR) -log $(GAIN_DIR)/logs/gain_3_timing.log flow/gain/gain_3_timing.tcl > /dev/null \
+	  || { tail -20 $(GAIN_DIR)/logs/gain_3_timing.log; exit 1; }
+
+.PHONY: gain-final gain-handoff
+gain-final:
+	$(MAKE) --no-print-directory hold-final
+	@start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $(GAIN_DIR)/9_fill.odb || exit 1; \
+	  $(GAIN_LAYOUT_MAKE) $(GAIN_DIR)/10_final.odb || exit 1; \
+	  $(GAIN_LAYOUT_MAKE) final || exit 1; \
+	  echo "gain-final: $$(($$(date +%s) - $$start)) s from the 1.1 database to the 1.2 GDS, stages up to date not counted"
+	$(GAIN_LAYOUT_MAKE) views
+	$(MAKE) --no-print-directory $(GAIN_DIR)/reports/gain_3_timing.txt
+	@grep -h "^gain" $(GAIN_DIR)/reports/gain_3_timing.txt
+
+gain-handoff: gain-final
+	mkdir -p handoff/1.2
+	cp $(addprefix $(GAIN_DIR)/views/,$(ECO_VIEWS)) handoff/1.2/
+
+# Release 1.2 sign-off: the project's checks on the 1.2 layout, the proof of
+# its netlist, the layer comparison and the GDS XOR against 1.1 with their
+# bad cases, then the sign-off run and the read-back
+SIGNOFF_GAIN_OUT ?= build/signoff/$(BLOCK)_gain
+SIGNOFF_GAIN_ARGS ?= $(SIGNOFF_ARGS)
+
+.PHONY: signoff-gain
+signoff-gain: gain-final
+	$(GAIN_MAKE) check-floorplan-routed ROUTED_CHAINS=$(HOLD_DIR)/eco_scan_chains.txt
+	$(GAIN_MAKE) check-views-lef
+	$(GAIN_MAKE) check-netlist CHECK_NETLIST=$(GAIN_DIR)/final.v
+	$(GAIN_MAKE) scan-shift-check SCAN_NETLIST=$(GAIN_DIR)/final.v SCAN_CHAINS=$(HOLD_DIR)/eco_scan_chains.txt \
+	  SCAN_BUILD=$(GAIN_DIR)/scan
+	$(GAIN_MAKE) reset-x-check CHECKS_BUILD=$(GAIN_DIR)/checks \
+	  RESET_X_SOURCES="$(GAIN_RTL_FILES) tb/sram/fakeram_256x128.v tb/sram/fakeram_256x64.v tb/cells/kit_cells.v"
+	$(MAKE) --no-print-directory gain-patch-equiv GAIN_PROOF_NETLIST=$(GAIN_DIR)/final.v
+	$(MAKE) --no-print-directory check-def-layers DEF_START=$(HOLD_DIR)/10_final.def DEF_FINAL=$(GAIN_DIR)/10_final.def
+	$(MAKE) --no-print-directory check-def-layers-bad
+	$(MAKE) --no-print-directory gds-xor GDS_START=$(HOLD_DIR)/10_final.gds GDS_FINAL=$(GAIN_DIR)/10_final.gds \
+	  GDS_XOR_REPORT=$(GAIN_DIR)/reports/gds_xor.txt
+	$(MAKE) --no-print-directory gds-xor-bad
+	signoff run signoff/$(BLOCK)_gain.toml -j $(FLOW_THREADS) --out $(SIGNOFF_GAIN_OUT) $(SIGNOFF_GAIN_ARGS)
+	$(GAIN_MAKE) check-views-timing SIGNOFF_REPORT=$(SIGNOFF_GAIN_OUT)/report.json

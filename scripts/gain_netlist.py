@@ -32,6 +32,8 @@ def main():
                 line = raw.split("#", 1)[0].split()
                 if not line:
                     continue
+                if line[0] == "rejoin" and len(line) == 3:
+                    continue
                 if len(line) != 4 or line[0] != "connect":
                     raise ValueError(f"{options.edits}:{number}: unparsed line {raw.strip()!r}")
                 edits.setdefault(line[1], {})[line[2]] = line[3]

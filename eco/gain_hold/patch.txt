@@ -11,6 +11,18 @@
 # copies of a signal listed by a set line, of which the copy with the pin
 # nearest to the spare is taken.
 
+# rejoin INST PIN REASON
+#   a pin that leaves its net with its stub and joins it again by a new piece
+# The tie trunks of groups 19 and 20 run on M2 over the AO22's inputs, where
+# a foreign net takes the only other track, so the tie pins beyond the AO22
+# rejoin their tie net and the trunk over it goes as their stub.
+rejoin spare_19_xor2 A tie trunk over spare_19_ao22
+rejoin spare_19_xor2 B tie trunk over spare_19_ao22
+rejoin spare_19_inv A tie trunk over spare_19_ao22
+rejoin spare_19_flop1 D tie trunk over spare_19_ao22
+rejoin spare_20_buf A tie trunk over spare_20_ao22
+rejoin spare_20_flop0 D tie trunk over spare_20_ao22
+
 # Copies of the core reset (rst, active high) in the 1.1 netlist
 set rst _023387_ net3319 net3315 net3331
 
