@@ -370,3 +370,101 @@ each, while the 43 lines of a refill take only 160 cycles each.
 The bench sees which lines come out held, not the cycle at which the engine
 samples a bit. A design that sampled it up to about 600 cycles into the
 seam's line would pass as well.
+
+Release 1.2
+-----------
+
+Release 1.2 adds ``gain_only``, bit 8 of ``SEAM_HOLD``. The engine samples it
+with the seam's bit when the seam's line starts. A held line with it set is
+estimated and blended at the new displacement, which the seam keeps, but
+with the held gain and offset, and the tracker is not stepped. The bit has no
+effect on a seam whose own bit is clear, nor on the refill. The testbench,
+reference model and vectors of 1.2 are patches that ``make gain-sources``
+applies after those of release 1.1. The bench still has twelve runs and
+keeps every 1.1 check, with ``ID`` at ``0x5EA1_0120``. The 1.2 model writes
+the 1.1 cases ``moving``, ``second_held`` and ``limits_calibration`` exactly
+as before.
+
+The held cases now give the whole ``SEAM_HOLD`` value that each line samples,
+bit 8 included (reference model README, Held cases). The bench writes every
+change in the middle of the line before, in the highest seam whose line
+changes between clear, held and gain-only. A change of ``gain_only`` matters
+only to the seams that are held, so it is placed by them.
+
+Run ``hold`` gets the new checks without a longer moving scene. It first
+plays case ``moving`` with ``gain_only`` set and no seam bit up to seam 2's
+line 43, and the refill and line 43 must still match the 1.1 vectors. After
+line 144 it writes ``0x104`` and starts a BIST run, and plays case
+``gain_held``, 54 lines of a scene whose seams move sideways while their gain
+and offset drift. Seam 2 keeps the moving scene's state across the run and
+estimates the new scene from it.
+
+=====  ===========  ==========================================================
+lines  SEAM_HOLD    seam 2
+=====  ===========  ==========================================================
+0-42   ``0x104``    not refilled, the other seams load the new ``INIT``
+43-46  ``0x104``    gain-only
+47-48  ``0x004``    held
+49-50  ``0x104``    gain-only
+51-53  ``0x100``    tracks both, ``gain_only`` has no effect
+=====  ===========  ==========================================================
+
+``make gain-cases-check`` runs the 1.2 model over every scene and held case
+in a scratch folder and fails if any folder differs from the patched copy.
+It then changes seam 2's record of line 44 in case ``gain_held`` so that it
+reports the held displacement, as a full hold would, with the sed script in
+``tests/cases/gain_cases/``, and must fail on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - run
+     - checks added in release 1.2
+     - rule or review case
+   * - ``registers``
+     - ``ID`` reads ``0x5EA1_0120``. ``SEAM_HOLD`` reads 0 after reset and
+       reads back bits 8 and 4:0 of four patterns, with bits 31:9 and 7:5 at
+       0. With seams 1 and 3 held and ``gain_only`` set, ``INIT`` changes
+       move the other seams only, and with ``gain_only`` alone every seam
+       follows ``INIT``. An APB reset keeps ``0x119`` and a core reset clears
+       it. In test mode ``0x113`` survives an APB reset and is cleared by the
+       core reset.
+     - Registers, Seam hold
+   * - ``hold``
+     - The table above. ``SEAM_HOLD`` is read as each line of case
+       ``gain_held`` starts, the first time about 10,000 cycles after the
+       write, and it keeps ``0x104`` across an APB reset in the second
+       gain-only line. After each gain-only record of seam 2,
+       ``DISPLACEMENT(2)`` equals the record's ``dx`` and ``dy``, and
+       ``GAIN_OFFSET(2)`` and the record's gain and offset equal the held
+       values. Seam 2's displacement must move in at least three of its six
+       gain-only lines. The held lines report exactly the state that the
+       last gain-only line left. The other seams end the scene at another
+       gain and offset than they started from, and every record matches the
+       model.
+     - Seam hold, ``SEAM_HOLD`` write during a seam's line
+   * - the others
+     - None, apart from the value of ``ID``.
+     - Registers
+
+The sign-off run ``seam_aligner_gain`` of the 1.2 sources (design, bench,
+coverage and mutants) gives these figures.
+
+===============================  ========================================================
+figure                           value
+===============================  ========================================================
+``bench_line_cycles``            7,606, as in release 1.1
+``bench_bist_cycles``            2,618, as in release 1.1
+``rtl_simulation_s``             26.3 s for all twelve runs, 14.2 s of it in run ``hold``
+line coverage                    99.1 % (1,403 of 1,416)
+branch coverage                  98.0 % (641 of 654)
+mutants caught, all              27 of 30 (90 %)
+mutants caught, control          20 of 20 (100 %)
+===============================  ========================================================
+
+Run ``hold`` simulates 878 us against 777 us in release 1.1, for the BIST
+run and the 54 lines of case ``gain_held``. Every run passes, and so does
+the assertion that holds the loop turnaround to 40 cycles. The three surviving mutants are of the kinds that the section
+"What the testbench cannot see" lists: the write data clock gate of a slice,
+the blend unit's busy term, and the stale end of a reference row buffer.
