@@ -271,6 +271,8 @@ ci:
 	signoff run signoff/$(BLOCK).toml --only lock,design,bench,mutants,coverage -j $(FLOW_THREADS) --out $(CI_SIGNOFF_DIR)
 	$(MAKE) --no-print-directory hold-sources hold-cases-check
 	signoff run signoff/$(BLOCK)_hold.toml --only lock,design,bench -j $(FLOW_THREADS) --out $(CI_SIGNOFF_DIR)-hold
+	$(MAKE) --no-print-directory gain-sources gain-cases-check
+	signoff run signoff/$(BLOCK)_gain.toml --only lock,design,bench -j $(FLOW_THREADS) --out $(CI_SIGNOFF_DIR)-gain
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory early EARLY_OUT=$(CI_SIGNOFF_DIR)-early

@@ -256,3 +256,85 @@ those of the patched testbench (section "Release 1.1" of
      - sign-off slack in func at SS and FF on the ECO layout, with the worst
        setup at SS of at least +50 ps; the timing report through the sampled
        bit in the run record; the turnaround assertion of every run
+
+Review of the release 1.2 plan
+------------------------------
+
+The plan for gain-only hold as a metal-only ECO on the routed release 1.1
+database was reviewed against the released 1.1 design and its ECO record.
+The runs below are those of the 1.2 testbench (section "Release 1.2" of
+:doc:`verification`), and the figures of the ECO are in
+``runs/eco_gain_hold.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The patch moves the displacement-side loads off ``line_held`` onto a
+       new net. A router that destroys and reroutes every net whose pins
+       changed, on M2 to M5 only, removes the M6 and M7 wire of those nets
+       (``~line_held`` itself runs on M6), and the frozen layer check fails.
+     - high
+     - No changed net is rerouted whole. A pin that leaves a net loses its
+       V1 (V2 on a scan flop's M2 D pin) and the stub behind it, and wire
+       left ending in the air goes up to the vias into M6. The new pins of
+       each net are routed together, on M2 to M5, in a session that holds
+       every other net's wiring, to the nearest stretch of their net's wire.
+       Where a 1.1 net runs over the changed loads, the patch's gate takes
+       over that net, whose wire stays, and the old driver moves onto a new
+       net. Where a spare group's tie trunk blocks the only free track over
+       an AO22, the tie pins beyond it rejoin their tie net by new pieces.
+     - the stage's layer comparison with the 1.1 DEF, which stops on any
+       change to M1 or V5 and up and on any cell change (nine bad cases),
+       and the router's checker on 1.1 and 1.2 around the changed wiring
+       (its bad case lays a piece onto a neighbour); sign-off's frozen check
+       with ``base_layers`` and ``layers``; the GDS XOR, empty on every held
+       layer
+   * - G2
+     - The spare flops have only QN. With D = AO22(enable, data, not enable,
+       QN), each cycle without a write loads the inverse of the stored bit,
+       so ``gain_only`` toggles at 1 GHz and ``line_gain_only`` between line
+       starts.
+     - high
+     - Each register is D = NOR2(reset, AO22(enable, data_n, enable_n, QN)).
+       The NOR2 gives the loop its inversion and the core reset, and the
+       flop holds the register's value. For ``gain_only`` the enable is
+       ``u_seam_hold_gate``'s and data_n the QN of the write-data flop of
+       bit 8; for ``line_gain_only`` the enable is ``start_seam`` and data_n
+       the QN of ``gain_only``.
+     - ``make gain-patch-equiv``, on the patched 1.1 netlist and on the
+       routed 1.2 netlist, with the two spare flops renamed to the RTL
+       registers; sign-off's equiv and rtl on the 1.2 layout; run ``hold``
+       at gate level, which reads ``SEAM_HOLD`` about 10,000 cycles after
+       the write and at every line start
+   * - G3
+     - Synthesis folds the ``ID`` constant into the D cones of
+       ``u_apb/prdata_q``, so there is no tie net to move, and ``ID`` still
+       reads ``0x5EA1_0110``.
+     - medium
+     - Bit 4's AO221 loses its ID term (its C input moves to the tie-low net
+       of spare group 27, the group nearest the APB bridge), and an AO22 of
+       that group ORs the ID read into bit 5 (its A2 and B2 on the group's
+       tie-high net).
+     - the endpoint comparison, which lists the D pins of ``prdata_q[4]``
+       and ``prdata_q[5]`` among the 68 changed endpoints; run
+       ``registers`` at gate level on the 1.2 netlist, which reads ``ID``
+   * - G4
+     - A thirteenth run breaks the twelve-run bound, and a second scene
+       appended to run ``hold`` brings the bench near its 40 s budget, which
+       gate-level simulation and mutants repeat many times.
+     - medium
+     - The gain-only cases go into run ``hold``: ``gain_only`` set with no
+       seam bit during the 1.1 case, a BIST refill with seam 2 held and
+       ``gain_only`` set, and one case of 54 lines on a scene that moves
+       sideways while its gain drifts, with seam 2 switched between
+       gain-only, full hold and release by writes in mid-line.
+     - sign-off's design and bench checks, with the simulation time in the
+       run record (26.3 s beside coverage and mutants); coverage and mutants
+       on the 1.2 RTL
