@@ -1195,3 +1195,22 @@ signoff-gain: gain-final
 	$(MAKE) --no-print-directory gds-xor-bad
 	signoff run signoff/$(BLOCK)_gain.toml -j $(FLOW_THREADS) --out $(SIGNOFF_GAIN_OUT) $(SIGNOFF_GAIN_ARGS)
 	$(GAIN_MAKE) check-views-timing SIGNOFF_REPORT=$(SIGNOFF_GAIN_OUT)/report.json
+
+# Timing of the 1.2 patch for the run record: the ten worst paths through
+# the outputs of every cell that the edit list touches (the spares used and
+# the 1.1 cells whose pins moved), and the paths from the sampled hold bit,
+# for func at SS and FF on sign-off's parasitics
+GAIN_TIMING_DIR ?= $(GAIN_DIR)/reports/eco_timing
+GAIN_TIMING_SIGNOFF ?= $(SIGNOFF_GAIN_OUT)
+
+.PHONY: gain-timing-report
+gain-timing-report:
+	@mkdir -p $(GAIN_TIMING_DIR)
+	awk '$$1 == "connect" || $$1 == "rejoin" { print $$2 }' $(GAIN_EDITS) | sort -u > $(GAIN_TIMING_DIR)/cells.txt
+	for corner in SS FF; do \
+	  ECO_DB=$(GAIN_DIR)/10_final.odb ECO_SPEF=$(GAIN_TIMING_SIGNOFF)/parasitics/$$corner.spef ECO_MODE=func \
+	    ECO_CORNER=$$corner ECO_CELLS=$(GAIN_TIMING_DIR)/cells.txt ECO_REPORT=$(GAIN_TIMING_DIR)/func_$$corner.txt \
+	    $(call run_layout_script,scripts/eco_timing.tcl) > $(GAIN_TIMING_DIR)/func_$$corner.log 2>&1 \
+	    || { tail -5 $(GAIN_TIMING_DIR)/func_$$corner.log; exit 1; }; \
+	  head -4 $(GAIN_TIMING_DIR)/func_$$corner.txt; \
+	done

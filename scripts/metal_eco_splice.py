@@ -722,7 +722,8 @@ def prepare(args):
                 wire[layer] = wire.get(layer, 0) - kept_length
                 note = f"{kept_length / 1000:.3f} um of {layer} kept for minimum area"
             record["removed"].append({"pin": f"{inst} {pin}", "wire": wire, "vias": vias, "note": note})
-        if leaving.get(name):
+        # A net left with one pin keeps its wire for the new pins to join
+        if leaving.get(name) and len([pin for pin in net.pins if pin[0] != "PIN"]) > 1:
             dead = prune_dead_wire(net, design, macros, lef_vias)
             if dead:
                 wire, vias = summarize(dead, design, lef_vias)
