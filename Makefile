@@ -1188,6 +1188,7 @@ signoff-gain: gain-final
 	$(GAIN_MAKE) reset-x-check CHECKS_BUILD=$(GAIN_DIR)/checks \
 	  RESET_X_SOURCES="$(GAIN_RTL_FILES) tb/sram/fakeram_256x128.v tb/sram/fakeram_256x64.v tb/cells/kit_cells.v"
 	$(MAKE) --no-print-directory gain-patch-equiv GAIN_PROOF_NETLIST=$(GAIN_DIR)/final.v
+	$(MAKE) --no-print-directory gain-patch-bad
 	$(MAKE) --no-print-directory check-def-layers DEF_START=$(HOLD_DIR)/10_final.def DEF_FINAL=$(GAIN_DIR)/10_final.def
 	$(MAKE) --no-print-directory check-def-layers-bad
 	$(MAKE) --no-print-directory gds-xor GDS_START=$(HOLD_DIR)/10_final.gds GDS_FINAL=$(GAIN_DIR)/10_final.gds \
@@ -1214,3 +1215,33 @@ gain-timing-report:
 	    || { tail -5 $(GAIN_TIMING_DIR)/func_$$corner.log; exit 1; }; \
 	  head -4 $(GAIN_TIMING_DIR)/func_$$corner.txt; \
 	done
+
+# Bad cases of the patch mapping and of the window count, each with the exit
+# code and the message that tests/cases/*/expect.txt gives it
+GAIN_PATCH_CASES := tests/cases/gain_patch
+ECO_WINDOW_CASES := tests/cases/eco_windows
+
+.PHONY: gain-patch-bad
+gain-patch-bad: $(GAIN_ENDPOINTS)
+	@mkdir -p $(GAIN_DIR)/logs
+	@while read -r name code text; do \
+	  log=$(GAIN_DIR)/logs/gain_patch_$$name.log; \
+	  python3 scripts/gain_patch.py --patch $(GAIN_PATCH_CASES)/$$name.txt --netlist $(GAIN_START_DIR)/final.v \
+	    --def $(GAIN_START_DIR)/10_final.def --endpoints $(GAIN_ENDPOINTS) --edits $(GAIN_DIR)/logs/bad_edits.txt \
+	    --report $(GAIN_DIR)/logs/bad_patch.txt > $$log 2>&1; status=$$?; \
+	  if [ $$status -ne $$code ]; then cat $$log; echo "gain_patch: exit $$status on $$name, where $$code was expected"; exit 1; fi; \
+	  grep -qF -- "$$text" $$log || { cat $$log; echo "gain_patch failed $$name without '$$text'"; exit 1; }; \
+	  echo "gain_patch rejects $$name with exit $$code, as it must"; \
+	done < $(GAIN_PATCH_CASES)/expect.txt
+	@while read -r name text; do \
+	  log=$(GAIN_DIR)/logs/eco_windows_$$name.log; \
+	  if $(PYTHON_EXE) scripts/eco_windows.py --def $(GAIN_START_DIR)/10_final.def --layers $(ECO_WINDOW_CASES)/$$name.txt \
+	      --out $(GAIN_DIR)/logs/bad_windows.txt > $$log 2>&1; then \
+	    echo "eco_windows passed the bad case $$name"; exit 1; fi; \
+	  grep -qF -- "$$text" $$log || { cat $$log; echo "eco_windows failed $$name without '$$text'"; exit 1; }; \
+	  echo "eco_windows rejects $$name, as it must"; \
+	done < $(ECO_WINDOW_CASES)/expect.txt
+	@if python3 scripts/gain_netlist.py --netlist $(GAIN_START_DIR)/final.v --edits $(GAIN_PATCH_CASES)/unparsed.txt \
+	    --out /dev/null > $(GAIN_DIR)/logs/gain_netlist_unparsed.log 2>&1; then \
+	  echo "gain_netlist passed an unparsed edit"; exit 1; fi
+	@grep -q "unparsed line" $(GAIN_DIR)/logs/gain_netlist_unparsed.log && echo "gain_netlist rejects an unparsed edit, as it must"
