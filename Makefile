@@ -1245,3 +1245,12 @@ gain-patch-bad: $(GAIN_ENDPOINTS)
 	    --out /dev/null > $(GAIN_DIR)/logs/gain_netlist_unparsed.log 2>&1; then \
 	  echo "gain_netlist passed an unparsed edit"; exit 1; fi
 	@grep -q "unparsed line" $(GAIN_DIR)/logs/gain_netlist_unparsed.log && echo "gain_netlist rejects an unparsed edit, as it must"
+
+# Picture of the 1.2 layout: the cells that the edit list touches in red,
+# the spare cells in blue
+.PHONY: gain-picture
+gain-picture:
+	@mkdir -p $(GAIN_TIMING_DIR)
+	awk '$$1 == "connect" || $$1 == "rejoin" { print $$2 }' $(GAIN_EDITS) | sort -u > $(GAIN_TIMING_DIR)/cells.txt
+	python3 scripts/eco_picture.py --start $(HOLD_DIR)/10_final.def --final $(GAIN_DIR)/10_final.def \
+	  --lef $(CELL_LEF) --changed $(GAIN_TIMING_DIR)/cells.txt --png doc/images/eco_1.2.png --width 1200

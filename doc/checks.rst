@@ -20,10 +20,15 @@ scan shift                       ``scan-shift-check``                        ``m
 LEF abstract                     ``check-views-lef``                         by hand (the target builds the views first)
 read-back of the plain SDCs      ``check-views-timing``                      by hand, after a sign-off run of the same layout
 held vectors of release 1.1      ``hold-cases-check``                        ``make ci``
+gain-only vectors of release 1.2 ``gain-cases-check``                        ``make ci``
 ECO endpoints and patch          ``check-eco-patch-bad``                     by hand, with ``hold-patch-equiv``
 ECO stages against 1.0           ``hold-checks-bad``                         ``make hold-final``
 spare distance                   ``check-spares``                            ``make signoff`` (1.1 layout)
 frozen exceptions                ``check-frozen-except``                     ``make signoff`` (1.1 layout)
+metal-only routing               ``gain-route``                              ``make gain-final``
+patch on spare cells             ``gain-patch-bad``, ``gain-patch-equiv``    ``make signoff`` (1.2 layout)
+DEF layers against 1.1           ``check-def-layers``, ``-bad``              ``make gain-final`` (gate), ``make signoff`` (1.2 layout)
+mask change list                 ``gds-xor``, ``gds-xor-bad``                ``make signoff`` (1.2 layout)
 ===============================  ==========================================  =====================================================
 
 ``make signoff`` runs the checks of its column on the 1.0 layout and then
@@ -903,7 +908,9 @@ check                       rule                                                
 ``check-spares``            every logic cell within 30 um of a spare group's centre       a cell 50.2 um away, no spares, an
                                                                                           unplaced cell
 ``check-spares-stage-bad``  the spare stage stops on a new scan flop that is on no chain  the list of new cells without
-                            and missing from the patch's list                             ``line_held``
+                            and missing from the patch's list, on chains that differ by   ``line_held``; a 1.0 cell left unplaced
+                            more than 5%, and on a moved cell                             half a site off the grid; 100 flops of
+                                                                                          chain 5 stitched into chain 6
 ``check-frozen-except``     the [frozen] except list names exactly the cells that the     a report without the list, a
                             patch report removes                                          configuration with one name dropped
 ==========================  ============================================================  ==========================================
@@ -911,3 +918,32 @@ check                       rule                                                
 ``make hold-timing-report`` writes the timing of the ECO's cells for the run
 record and fails on a DEF cut short and on a cell list that names a cell
 the layout lacks.
+
+Release 1.2 checks
+------------------
+
+The metal-only ECO of release 1.2 adds these checks, each with its bad cases.
+Sign-off's frozen check counts every new V1 as a change on M1, which a
+metal-only change on these cells can't avoid, so the GDS XOR and the DEF
+layer comparison stand in for its M1 item (``signoff/pending``).
+
+==========================  ============================================================  ==========================================
+check                       rule                                                          bad cases
+==========================  ============================================================  ==========================================
+``gain-cases-check``        the 1.2 model writes again exactly the vectors that the       seam 2's line-44 record of ``gain_held``
+                            cases patches hold                                            at the held displacement
+``gain-route``              the edit list names known cells and pins, and the router's    an unknown instance and pin, an unparsed
+                            checker finds no violation around the changed wiring that     edit, a piece laid onto its neighbour
+                            the 1.1 layout lacks
+``check-def-layers``        no cell added, removed, moved or resized, no change on M1 or  moved, resized, removed and added cells,
+                            V5 up, at most 100 nets changed (the stage's gate)            M1, M6 and V5 edits, an unparsed line and
+                                                                                          a DEF cut short
+``gds-xor``                 the mask change list, and no XOR shape on a held layer        the 1.1 GDS with one cell moved by a site
+``gain-patch-bad``          every patch cell's inputs connected, every net known, one     an unparsed line, a second driver, an
+                            driver a net; the window count reads its report whole         unknown net, an open AO22 input; an
+                                                                                          unparsed and a truncated report
+``gain-patch-equiv``        the patched netlist equals the 1.2 RTL, with the spare flops  none of its own; the same proof on 1.0 was
+                            named as the registers they hold                              seen to fail on one changed gate
+                                                                                          (``tools/README.rst``)
+==========================  ============================================================  ==========================================
+

@@ -383,3 +383,28 @@ A chain of odd length passes ``scan_in`` to ``scan_out`` inverted, because
 every flop passes QN to the next scan input. The pattern generator reads the
 lengths from the chain report of the release, which must therefore be taken
 with the 1.1 views and not the 1.0 ones.
+
+Release 1.2
+-----------
+
+Release 1.2 adds gain-only hold to the same hard block as a metal-only ECO
+on the routed 1.1 layout. Every cell, the die, the pins and their order, the
+supply and the routing keep-out are exactly those of 1.1, and only V1 to V4
+and M2 to M5 change. What the top sees change is the following:
+
+=========================  ==================================================================
+item                       release 1.2
+=========================  ==================================================================
+register map               ``SEAM_HOLD`` bit 8 ``gain_only`` (section "Gain-only hold" of :doc:`interface`); bits 31:9 and 7:5 read 0
+``ID``                     ``0x5EA1_0120`` (1.1: ``0x5EA1_0110``)
+views                      in ``handoff/1.2/``, built by ``make gain-final`` into ``build/gain_hold/views``; the LEF holds 1.1's pins and obstructions, with the supply pins listed first
+port budgets               the plain SDCs count from ``u_builder/row_q[165]$_DFF_P_/CLK`` for ``clk``, at the same arrival as 1.1's reference (345.0 ps at SS, 207.5 ps at FF)
+scan chains                those of 1.1, flop for flop (``build/seam_hold/eco_scan_chains.txt``)
+spare cells                11 of group 19, 20, 26 and 27 now carry logic; the rest stay free
+masks                      M2, V1, V2, M3, V3, M4, V4 and M5 change (``make gds-xor`` against the 1.1 GDS); every base layer, M1 and V5 up are as in 1.1
+=========================  ==================================================================
+
+A top that holds the 1.1 views can take 1.2 by swapping the block's GDS and
+views; its floorplan, supply and clock tree need no change. The register
+that the port budgets count from moved to another one with the same clock
+arrival, so the budgets themselves are unchanged.

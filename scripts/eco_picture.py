@@ -83,11 +83,19 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--png", required=True)
     parser.add_argument("--width", type=int, default=1200)
+    parser.add_argument("--changed", help="list of cells, one a line, drawn as changed although the start has them")
     args = parser.parse_args()
     try:
         sizes = read_sizes(args.lef)
         _, start = read_def(args.start, sizes)
         die, final = read_def(args.final, sizes)
+        changed = set()
+        if args.changed:
+            with open(args.changed) as stream:
+                changed = {line.split()[0] for line in stream if line.strip() and not line.startswith("#")}
+            missing = sorted(changed - set(final))
+            if missing:
+                raise ValueError(f"{args.changed}: {missing[0]} is not in {args.final}")
     except (OSError, ValueError) as error:
         print(f"ERROR eco_picture: {error}")
         return 2
@@ -102,7 +110,10 @@ def main():
     for name, (master, x, y, w, h) in final.items():
         if FILL.match(master):
             continue
-        if name.startswith("spare_"):
+        if name in changed:
+            layers[2].append((ADDED, x, y, w, h))
+            counts["added"] += 1
+        elif name.startswith("spare_"):
             layers[2].append((SPARE, x, y, w, h))
             counts["spare"] += 1
         elif name not in start:
@@ -125,7 +136,7 @@ def main():
                 span = max(0, min(width, right) - max(0, left))
                 pixels[start_index:start_index + span * 3] = bytes(colour) * span
     write_png(args.png, pixels, width, height)
-    print(f"eco_picture: {counts['added']} added cells in red and {counts['spare']} spare cells in blue, "
+    print(f"eco_picture: {counts['added']} added or changed cells in red and {counts['spare']} spare cells in blue, "
           f"{width} x {height} pixels")
     return 0
 
