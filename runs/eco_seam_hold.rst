@@ -441,12 +441,13 @@ What failed or went unchecked
   the netlist's cones of the 60 loop registers are copied whole (181 gates),
   since synthesis merged that select into the seam decode and the solver
   count. No smaller rectification was tried.
-* The spare stage's checks on chain lengths and on moved cells stop the
-  stage but have not been seen to fail on a bad input; its check on a flop
-  left off every chain has (``make check-spares-stage-bad``).
-* ``make closure-timing`` was not run on the 1.1 layout, so the macro pin
-  paths and the macro clock leads are those of 1.0. The ECO added no sink
-  to the macro branch and no cell on it.
+* The spare stage's checks on chain lengths and on moved cells were seen to
+  fail on a bad input only after the release, when ``make
+  check-spares-stage-bad`` gained those two cases (a 1.0 cell left unplaced
+  off the grid, and 100 flops of chain 5 stitched into chain 6); its check
+  on a flop left off every chain had been seen to fail before.
+* ``make closure-timing`` ran on the 1.1 layout after the release (section
+  "Closure timing of the 1.1 layout" above).
 * Sign-off's DRC ran on its draw of 116 of the 578 windows in the release
   run, and a second draw after it (``signoff run
   signoff/seam_aligner_hold.toml --only drc --seed 2``, 21 minutes on
