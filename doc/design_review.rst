@@ -294,8 +294,9 @@ The runs below are those of the 1.2 testbench (section "Release 1.2" of
        change to M1 or V5 and up and on any cell change (nine bad cases),
        and the router's checker on 1.1 and 1.2 around the changed wiring
        (its bad case lays a piece onto a neighbour); sign-off's frozen check
-       with ``base_layers`` and ``layers``; the GDS XOR, empty on every held
-       layer
+       with ``base_layers`` and ``layers``, whose M1 item counts the new V1
+       vias and stands in ``signoff/pending`` as a tool row; the GDS XOR,
+       empty on every held layer, M1 among them
    * - G2
      - The spare flops have only QN. With D = AO22(enable, data, not enable,
        QN), each cycle without a write loads the inverse of the stored bit,
