@@ -1254,3 +1254,16 @@ gain-picture:
 	awk '$$1 == "connect" || $$1 == "rejoin" { print $$2 }' $(GAIN_EDITS) | sort -u > $(GAIN_TIMING_DIR)/cells.txt
 	python3 scripts/eco_picture.py --start $(HOLD_DIR)/10_final.def --final $(GAIN_DIR)/10_final.def \
 	  --lef $(CELL_LEF) --changed $(GAIN_TIMING_DIR)/cells.txt --png doc/images/eco_1.2.png --width 1200
+
+# Sign-off DRC windows that hold wiring the 1.2 ECO changed, and those that
+# hold cells 1.1 added, with the draws of sign-off runs (GAIN_DRC_DRAWS,
+# folders that hold drc/window*.gds) that saw them
+GAIN_DRC_DRAWS ?=
+
+.PHONY: gain-drc-windows
+gain-drc-windows:
+	@test -n "$(GAIN_DRC_DRAWS)" || { echo "gain-drc-windows: name the draws' folders in GAIN_DRC_DRAWS"; exit 1; }
+	$(PYTHON_EXE) scripts/eco_windows.py --def $(GAIN_DIR)/10_final.def --layers $(GAIN_DIR)/reports/def_layers.txt \
+	  $(addprefix --draw ,$(GAIN_DRC_DRAWS)) --out $(GAIN_DIR)/reports/drc_windows_1_2.txt
+	$(PYTHON_EXE) scripts/eco_windows.py --def $(HOLD_DIR)/10_final.def --start build/$(BLOCK)/10_final.def \
+	  $(addprefix --draw ,$(GAIN_DRC_DRAWS)) --out $(GAIN_DIR)/reports/drc_windows_1_1.txt
