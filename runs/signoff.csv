@@ -15,6 +15,22 @@ seam_aligner,setup_slack_ns,0.076084
 seam_aligner,synth_cells,57481
 seam_aligner,timed_endpoints,91132
 seam_aligner,wire_length_um,650559
+seam_aligner_gain,bench_bist_cycles,2618
+seam_aligner_gain,bench_line_cycles,7606
+seam_aligner_gain,cell_area_um2,10736.3
+seam_aligner_gain,core_area_um2,53719.9
+seam_aligner_gain,die_area_um2,55862.5
+seam_aligner_gain,excepted_endpoints,5797
+seam_aligner_gain,exceptions,26
+seam_aligner_gain,hold_slack_ns,0.000986
+seam_aligner_gain,max_delays_ns,1
+seam_aligner_gain,multicycles,15
+seam_aligner_gain,period_ns,1
+seam_aligner_gain,power_mw,134.382
+seam_aligner_gain,setup_slack_ns,0.075945
+seam_aligner_gain,synth_cells,57350
+seam_aligner_gain,timed_endpoints,91351
+seam_aligner_gain,wire_length_um,658409
 seam_aligner_hold,bench_bist_cycles,2618
 seam_aligner_hold,bench_line_cycles,7606
 seam_aligner_hold,cell_area_um2,10736.3
