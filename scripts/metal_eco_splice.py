@@ -812,7 +812,6 @@ def splice(args):
             element = dict(element)
             element["text"] = f"      NEW {body.group(1)}{taper if not element['via'] else ''} {body.group(2).strip()}"
             net.elements.append(element)
-        split_at_landings(net, len(net.elements) - len(elements), scratch, lef_vias)
         wire, vias = summarize(elements, design, lef_vias)
         if source in pieces:
             for added in state["nets"][target]["added"]:
@@ -823,46 +822,6 @@ def splice(args):
 
     write_def(args.out_def, design, extra_vias)
     write_report(args, state)
-
-
-def split_at_landings(net, first_new, design, lef_vias):
-    """Splits each straight segment of the net's old wire where a spliced
-    piece ends or lands a via inside it, so that the landing is a vertex of
-    the wire and extraction joins the piece to the net."""
-    landings = defaultdict(set)
-    for element in net.elements[first_new:]:
-        if element["rect"] is not None:
-            continue
-        if element["via"]:
-            for layer in via_layers(design, lef_vias, element["via"]):
-                landings[layer].add(element["points"][0])
-        else:
-            for point in (element["points"][0], element["points"][-1]):
-                landings[element["layer"]].add(point)
-    result = []
-    for index, element in enumerate(net.elements):
-        body = ELEMENT.match(element["text"].strip())
-        plain = body and re.fullmatch(r"(TAPER )?\( -?\d+ -?\d+ \) \( (-?\d+|\*) (-?\d+|\*) \)", body.group(2).strip())
-        if index >= first_new or element["via"] or element["rect"] is not None or not plain \
-                or len(element["points"]) != 2:
-            result.append(element)
-            continue
-        (x1, y1), (x2, y2) = element["points"]
-        inner = sorted(point for point in landings.get(element["layer"], ())
-                       if point not in ((x1, y1), (x2, y2))
-                       and min(x1, x2) <= point[0] <= max(x1, x2) and min(y1, y2) <= point[1] <= max(y1, y2)
-                       and (point[0] == x1 == x2 or point[1] == y1 == y2))
-        if not inner:
-            result.append(element)
-            continue
-        if (x1, y1) > (x2, y2):
-            inner.reverse()
-        taper = "TAPER " if plain.group(1) else ""
-        corners = [(x1, y1)] + inner + [(x2, y2)]
-        for start, end in zip(corners, corners[1:]):
-            text = f"      NEW {element['layer']} {taper}( {start[0]} {start[1]} ) ( {end[0]} {end[1]} )"
-            result.append(parse_element(text, f"split of {net.name}"))
-    net.elements = result
 
 
 def m1_in_pin(name, point, boxes, lef_vias):
