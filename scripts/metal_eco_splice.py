@@ -787,6 +787,9 @@ def splice(args):
     pieces = {piece["piece"]: piece for piece in state["pieces"]}
     sources = {piece["piece"]: piece["net"] for piece in state["pieces"]}
     sources.update({name: name for name in state["whole"]})
+    base_wire = {name: [element for element in design["net_index"][name].elements
+                        if element["via"] is None and element["rect"] is None]
+                 for name in state["nets"]}
     for source, target in sorted(sources.items()):
         routed = scratch["net_index"].get(source)
         if routed is None or not routed.wiring:
@@ -794,7 +797,15 @@ def splice(args):
         elements = routed.parse_wiring()
         net = design["net_index"][target]
         taper = " TAPER" if "NONDEFAULTRULE" in net.options else ""
+        dropped = []
         for element in elements:
+            inside = covered(element, base_wire[target])
+            if inside:
+                # A piece's wire that runs along the net's own wire on the same
+                # track adds no metal; its vias then land on that wire, as the
+                # other pieces' do, and the net keeps one path there
+                dropped.append(element)
+                continue
             if element["layer"] not in ("M1",) + ROUTE_LAYERS:
                 raise EcoError(f"{source} has wire on {element['layer']}")
             if element["via"]:
@@ -812,7 +823,10 @@ def splice(args):
             element = dict(element)
             element["text"] = f"      NEW {body.group(1)}{taper if not element['via'] else ''} {body.group(2).strip()}"
             net.elements.append(element)
-        wire, vias = summarize(elements, design, lef_vias)
+        wire, vias = summarize([element for element in elements if element not in dropped], design, lef_vias)
+        if dropped:
+            inside, _ = summarize(dropped, design, lef_vias)
+            state["nets"][target].setdefault("inside", {})[source] = inside
         if source in pieces:
             for added in state["nets"][target]["added"]:
                 if added["piece"] == source:
@@ -822,6 +836,33 @@ def splice(args):
 
     write_def(args.out_def, design, extra_vias)
     write_report(args, state)
+
+
+def covered(element, wires):
+    """True for a straight wire of a piece, without via or patch, that lies
+    wholly on the same track as wire of the same layer that the net has."""
+    points = element["points"]
+    if element["via"] is not None or element["rect"] is not None or len(points) != 2:
+        return False
+    (x1, y1), (x2, y2) = points
+    if x1 != x2 and y1 != y2:
+        return False
+    axis = 0 if y1 == y2 else 1
+    track = points[0][1 - axis]
+    low, high = sorted((points[0][axis], points[1][axis]))
+    spans = []
+    for wire in wires:
+        if wire["layer"] != element["layer"]:
+            continue
+        for first, second in zip(wire["points"], wire["points"][1:]):
+            if first[1 - axis] == track and second[1 - axis] == track:
+                spans.append(tuple(sorted((first[axis], second[axis]))))
+    reach = low
+    for start, end in sorted(spans):
+        if start > reach:
+            break
+        reach = max(reach, end)
+    return reach >= high and low < high
 
 
 def m1_in_pin(name, point, boxes, lef_vias):
@@ -861,6 +902,8 @@ def write_report(args, state):
             for added in record["added"]:
                 out.write(f"  added {added['pin']} wire {format_layers(added['wire'])} "
                           f"vias {format_layers(added['vias'])}\n")
+            for piece, inside in sorted(record.get("inside", {}).items()):
+                out.write(f"  dropped from {piece} wire {format_layers(inside)}  on the net's own wire\n")
             if record.get("whole"):
                 out.write(f"  routed whole wire {format_layers(record['wire'])} vias {format_layers(record['vias'])}\n")
     print(f"metal_eco splice: {len(state['nets'])} nets changed, report in {args.report}")
