@@ -23,6 +23,11 @@ ECO 1.1, placed        b4faaf1  ECO        +71.8     0         +0.5       0     
 ECO 1.1, spares fixed  7f42834  sign-off   +75.8     0         +1.0       0         not run     767 added, 1,410 rerouted, --only timing, logic
 release 1.1            24ebac2  sign-off   +75.8     0         +1.0       0         0           fresh clone of 45d0213, --release on both configurations
 DRC 1.1, second draw   24ebac2  drc        -         -         -          -         0           115 more windows, about 31% of the die with the release draw
+ECO 1.2, judged route  -        route      -         -         -          -         9 (router)  0 cells added; router's checker against 1.1 before the tie pins rejoined
+ECO 1.2, partial       13e383d  sign-off   +75.9     0         +1.0       -         not run     0 added, 30 nets changed; frozen fails on layer/M1 only
+DRC 1.2, three draws   13e383d  drc        -         -         -          -         0           seeds 3, 4, 15; with the default draw every window of the change
+release 1.2, first     7f44112  sign-off   -         -         -          -         -           fresh clone; failed frozen (M1) and parasitics, stopped
+release 1.2            3b88730  sign-off   +75.9     0         +1.0       0         0           same clone pulled; FAIL on frozen layer/M1 only (tool row)
 =====================  =======  =========  ========  ========  =========  ========  ==========  ===============================================
 
 Sign-off 2 missed only in shift mode (``scan_out[7]`` under a crossing bound);
@@ -36,6 +41,10 @@ with the macros' own clock tree and hold repaired once, and
 Records: ``first_synthesis.rst``, ``flow_bringup.rst``, ``signoff_1.rst``,
 ``signoff_2.rst``, ``drc_v0_m1.rst``, ``signoff_3.rst``, ``signoff_4.rst``,
 ``drc_sample.rst``, ``rtl_freeze.rst``, ``closure.rst``, ``release_1.0.rst``.
+
+The 1.2 rows are described in ``eco_gain_hold.rst``. The partial run is
+``--only frozen,goals,rebuilt,lvs,slack,electrical,clocks,structure`` on the
+layout of ``13e383d``, whose GDS equals the release's on every layer.
 
 The first ECO row is the stages' own record of a trial before commit
 ``b4faaf1``, whose cones were placed towards the die's corner. The ECO rows
