@@ -95,21 +95,21 @@ of its type to the cells it connects, with group 27, the group nearest the
 APB bridge, kept for the ``ID`` bits. The two registers are built as
 D = NOR2(reset, AO22(enable, data_n, enable_n, QN)) (review row G2).
 
-=======================  =====  ==================  ==========================================================
-patch cell               type   spare               connections
-=======================  =====  ==================  ==========================================================
-``gain_only_q``          FLOP   ``spare_20_flop1``  D from its NOR2; QN is the register's inverse
-``gain_only_reset``      NOR2   ``spare_20_nor2``   core reset (``net3319``), the AO22
-``gain_only_load``       AO22   ``spare_20_ao22``   ``u_seam_hold_gate``'s enable, QN of the write-data flop of bit 8, its inverse, QN
-``seam_hold_enable_n``   INV    ``spare_20_inv``    inverse of the gate's enable
-``line_gain_only``       FLOP   ``spare_19_flop0``  D from its NOR2
-``line_gain_only_reset`` NOR2   ``spare_19_nor2``   core reset (``net3315``), the AO22
-``line_gain_only_load``  AO22   ``spare_19_ao22``   ``start_seam``, QN of ``gain_only_q``, ``~start_seam``, QN
-``hold_displacement``    NAND2  ``spare_19_nand2``  ``line_held``, QN of ``line_gain_only``; drives ``net10673``
-``read_bit8``            AO22   ``spare_26_ao22``   old read-back bit 8, tie high, ``is_seam_hold``, ``gain_only``; drives ``_053853_``
-``gain_only_value``      INV    ``spare_26_inv``    ``gain_only`` from QN
-``id_bit5``              AO22   ``spare_27_ao22``   old bit 5, tie high, ``ID`` read, tie high; drives ``_048886_``
-=======================  =====  ==================  ==========================================================
+=========================  =====  ==================  ==========================================================
+patch cell                 type   spare               connections
+=========================  =====  ==================  ==========================================================
+``gain_only_q``            FLOP   ``spare_20_flop1``  D from its NOR2; QN is the register's inverse
+``gain_only_reset``        NOR2   ``spare_20_nor2``   core reset (``net3319``), the AO22
+``gain_only_load``         AO22   ``spare_20_ao22``   ``u_seam_hold_gate``'s enable, QN of the write-data flop of bit 8, its inverse, QN
+``seam_hold_enable_n``     INV    ``spare_20_inv``    inverse of the gate's enable
+``line_gain_only``         FLOP   ``spare_19_flop0``  D from its NOR2
+``line_gain_only_reset``   NOR2   ``spare_19_nor2``   core reset (``net3315``), the AO22
+``line_gain_only_load``    AO22   ``spare_19_ao22``   ``start_seam``, QN of ``gain_only_q``, ``~start_seam``, QN
+``hold_displacement``      NAND2  ``spare_19_nand2``  ``line_held``, QN of ``line_gain_only``; drives ``net10673``
+``read_bit8``              AO22   ``spare_26_ao22``   old read-back bit 8, tie high, ``is_seam_hold``, ``gain_only``; drives ``_053853_``
+``gain_only_value``        INV    ``spare_26_inv``    ``gain_only`` from QN
+``id_bit5``                AO22   ``spare_27_ao22``   old bit 5, tie high, ``ID`` read, tie high; drives ``_048886_``
+=========================  =====  ==================  ==========================================================
 
 Bit 4 of ``prdata_q`` loses its ``ID`` term by moving ``eco_1``'s C input to
 the tie-low net of group 27. In all, 11 spare cells of four groups are used
