@@ -1267,3 +1267,46 @@ gain-drc-windows:
 	  $(addprefix --draw ,$(GAIN_DRC_DRAWS)) --out $(GAIN_DIR)/reports/drc_windows_1_2.txt
 	$(PYTHON_EXE) scripts/eco_windows.py --def $(HOLD_DIR)/10_final.def --start build/$(BLOCK)/10_final.def \
 	  $(addprefix --draw ,$(GAIN_DRC_DRAWS)) --out $(GAIN_DIR)/reports/drc_windows_1_1.txt
+
+# Release 2.0, macro clock gating
+# low_power/rtl.patch and design.patch apply after the 1.1 and 1.2 patches to
+# a copy of the release 1.0 sources under build/low_power/src, and the model
+# of the macro clock gate joins the cell models there. 2.0 is a new layout of
+# that RTL on the 1.0 floorplan, with the pins of the routed 1.0 DEF.
+LP_DIR := build/low_power
+LP_SRC := $(LP_DIR)/src
+LP_PATCHES := $(sort $(wildcard low_power/*.patch))
+LP_CELLS := $(sort $(wildcard low_power/cells/*.v))
+LP_RTL_FILES = $(sort $(wildcard $(LP_SRC)/rtl/*.v))
+LP_BASE := build/$(BLOCK)
+
+.PHONY: low-power-sources low-power-synth
+
+$(LP_SRC)/.inputs: FORCE
+	@mkdir -p $(LP_SRC)
+	@find $(HOLD_COPIED) -type f | LC_ALL=C sort | xargs sha256sum | \
+	  cat - $(HOLD_PATCHES) $(GAIN_PATCHES) $(LP_PATCHES) $(LP_CELLS) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(LP_SRC)/.done: $(LP_SRC)/.inputs
+	find $(LP_SRC) -mindepth 1 -maxdepth 1 ! -name .inputs -exec rm -rf {} +
+	mkdir -p $(LP_SRC)/tests
+	cp -r rtl tb model design.json $(LP_SRC)/
+	cp -r tests/cases $(LP_SRC)/tests/
+	for patch in $(HOLD_PATCHES) $(GAIN_PATCHES) $(LP_PATCHES); do \
+	  patch -d $(LP_SRC) -p1 --quiet --no-backup-if-mismatch --forward < $$patch || exit 1; \
+	done
+	cp $(LP_CELLS) $(LP_SRC)/tb/cells/
+	touch $@
+
+low-power-sources: $(LP_SRC)/.done
+
+$(LP_DIR)/.1_synth.inputs: $(LP_SRC)/.done FORCE
+	@mkdir -p $(LP_DIR)/logs $(LP_DIR)/reports
+	@sha256sum $(LP_RTL_FILES) tools/synth.tcl $(SDC_FILE) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(LP_DIR)/1_synth.v: $(LP_DIR)/.1_synth.inputs
+	$(call run_synth,$(LP_DIR),$(LP_RTL_FILES))
+
+low-power-synth: $(LP_DIR)/1_synth.v
