@@ -1310,3 +1310,5 @@ $(LP_DIR)/1_synth.v: $(LP_DIR)/.1_synth.inputs
 	$(call run_synth,$(LP_DIR),$(LP_RTL_FILES))
 
 low-power-synth: $(LP_DIR)/1_synth.v
+
+include low_power/checks.mk
