@@ -1311,4 +1311,40 @@ $(LP_DIR)/1_synth.v: $(LP_DIR)/.1_synth.inputs
 
 low-power-synth: $(LP_DIR)/1_synth.v
 
+# Layout stages of 2.0, from the 2.0 netlist, with the block files of
+# flow/low_power/ and the stage scripts of 1.0 where they serve unchanged
+LP_FLOW_SCRIPTS := $(FLOW_SCRIPTS) $(sort $(wildcard flow/low_power/*.tcl flow/eco/eco_spares.tcl))
+LP_ENV := BUILD_DIR=$(LP_DIR) FLOW_BLOCK=low_power NETLIST=$(LP_DIR)/1_synth.v FLOW_BASE_DEF=$(LP_BASE)/10_final.def
+
+# $(1) stage, $(2) the file it starts from, $(3) its script
+define lp_stage
+$(LP_DIR)/.$(1).inputs: $(LP_DIR)/$(2) FORCE
+	@mkdir -p $(LP_DIR)/logs $(LP_DIR)/reports
+	@sha256sum $(LP_DIR)/$(2) $(3) $(LP_FLOW_SCRIPTS) $(SDC_FILE) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(LP_DIR)/$(1).odb: $(LP_DIR)/.$(1).inputs
+	$(LP_ENV) $(PNR) -log $(LP_DIR)/logs/$(1).log $(3) > /dev/null || { tail -20 $(LP_DIR)/logs/$(1).log; exit 1; }
+endef
+
+$(eval $(call lp_stage,2_floorplan,1_synth.v,flow/stages/2_floorplan.tcl))
+$(eval $(call lp_stage,3_place,2_floorplan.odb,flow/low_power/stages/3_place.tcl))
+$(eval $(call lp_stage,4_scan,3_place.odb,flow/stages/4_scan.tcl))
+$(eval $(call lp_stage,5_detail_place,4_scan.odb,flow/stages/5_detail_place.tcl))
+$(eval $(call lp_stage,6_cts,5_detail_place.odb,flow/stages/6_cts.tcl))
+$(eval $(call lp_stage,7_global_route,6_cts.odb,flow/stages/7_global_route.tcl))
+$(eval $(call lp_stage,8_detail_route,7_global_route.odb,flow/stages/8_detail_route.tcl))
+$(eval $(call lp_stage,9_hold_eco,8_detail_route.odb,flow/stages/9_hold_eco.tcl))
+$(eval $(call lp_stage,9_fill,9_hold_eco.odb,flow/stages/9_fill.tcl))
+$(eval $(call lp_stage,10_final,9_fill.odb,flow/stages/10_final.tcl))
+
+# The floorplan reads the pins of the routed 1.0 DEF.
+$(LP_DIR)/.2_floorplan.inputs: $(LP_BASE)/10_final.odb
+
+.PHONY: low-power-place low-power-cts low-power-route low-power-final
+low-power-place: $(LP_DIR)/4_scan.odb
+low-power-cts: $(LP_DIR)/6_cts.odb
+low-power-route: $(LP_DIR)/8_detail_route.odb
+low-power-final: $(LP_DIR)/10_final.odb
+
 include low_power/checks.mk

@@ -5,11 +5,19 @@ set block [ord::get_db_block]
 # Macro clock pins
 # The tree builder would put the 20 macros on the register tree and clock
 # them well ahead of the registers. Their clock pins leave the clock net for
-# the build and get a branch of their own afterwards.
+# the build and get a branch of their own afterwards. A macro behind a clock
+# gate of its own joins the branch at the gate's clock pin.
+set macro_pins {}
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set pin [$inst findITerm clk]
+    lappend macro_pins $pin
+    foreach term [[$pin getNet] getITerms] {
+        if {[$term isOutputSignal] && [string match ICG* [[[$term getInst] getMaster] getName]]} {
+            set pin [[$term getInst] findITerm CLK]
+        }
+    }
     lappend macro_clock_pins $pin [$pin getNet]
     $pin disconnect
 }
@@ -112,7 +120,7 @@ for {set pass 0} {$pass < 5} {incr pass} {
 
     set target [expr {[mean_clock_arrival clk slow] - $macro_lead}]
     set arrivals {}
-    foreach {pin net} $macro_clock_pins {
+    foreach pin $macro_pins {
         lappend arrivals [midway_arrival [get_pins [[$pin getInst] getName]/clk]]
     }
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]

@@ -1,0 +1,3 @@
+# Seam aligner release 2.0: libraries, corners and layers of release 1.0
+
+source [file dirname [info script]]/../seam_aligner/setup.tcl
