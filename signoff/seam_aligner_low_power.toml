@@ -33,6 +33,14 @@ max = 95
 figure = "setup_slack_func_SS_ns"
 min = 0.050
 
+# The register tree's insertion at SS within 5 ps of release 1.0's 349.5 ps
+# (sign-off's clocks check on the 1.0 layout), to which a top balanced to
+# the 1.0 views is tuned
+[[goal]]
+figure = "clock_latency_ns"
+min = 0.3445
+max = 0.3545
+
 [[goal]]
 figure = "bench_line_cycles"
 max = 7606
