@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Test logic on the functional SRAM inputs of a gate-level netlist."""
+"""Test logic on the functional SRAM inputs of a gate-level netlist, and the clock gates on their clock pins."""
 
 import argparse
 import glob
@@ -14,6 +14,9 @@ PINS_PER_BANK = {"ref": 138, "even": 74, "odd": 74, "pyr": 74}
 MACRO_CLOCK_PINS = {"clk"}
 
 BUFFER_CELL = re.compile(r"^(BUF|INV|HB|CKINV)")
+INVERTER_CELL = re.compile(r"^(INV|CKINV)")
+CLOCK_GATE_CELL = re.compile(r"^ICG")
+TIE_CELLS = {"TIELO": "0", "TIEHI": "1"}
 TEST_MUX_CELL = re.compile(r"^AO22x")
 FLIP_FLOP_CELL = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
 SEQUENTIAL_CELL = re.compile(r"^(DFF|SDF|ASYNC_DFF|DHL|DLL|ICG)")
@@ -850,6 +853,109 @@ def check_pin(nets, macro, pin, index, prefix, select_names, select_cone):
     return problems
 
 
+# Macro clock pins
+
+def inversions(cells):
+    return sum(1 for cell in cells if INVERTER_CELL.match(cell.type))
+
+
+def walked_nets(nets, net, passed):
+    """Each net from the start back through the buffers passed, with its inversion count."""
+    walked = [(net, 0)]
+    for offset, cell in enumerate(passed):
+        walked.append((nets.net_of(cell, nets.input_pin(cell)), inversions(passed[:offset + 1]) % 2))
+    return walked
+
+
+def constant_level(source, passed):
+    kind, value = source
+    if kind == "constant" and value in ("0", "1"):
+        level = value
+    elif kind == "cell" and value.type[:5] in TIE_CELLS:
+        level = TIE_CELLS[value.type[:5]]
+    else:
+        return None
+    return level if inversions(passed) % 2 == 0 else "1" if level == "0" else "0"
+
+
+def check_macro_clock(nets, macro, clock_port):
+    """The macro's clock source: 'gate', 'tree' or 'other', and the problems found there."""
+    clock_pins = [(pin, index) for pin, index in macro.pins if pin in MACRO_CLOCK_PINS]
+    if len(clock_pins) != 1:
+        return "other", [f"{len(clock_pins)} clock pins connected, 1 expected"]
+    pin, index = clock_pins[0]
+    source, passed = nets.trace(nets.net_of(macro, pin, index))
+    label = f"clock pin {pin_label(pin, index)}"
+    if inversions(passed) % 2:
+        return "other", [f"{label} reaches {describe(source, passed)}, inverted"]
+    if source[0] == "port":
+        if display_name(source[1]) != clock_port:
+            return "other", [f"{label} reaches {describe(source, passed)}, not the clock {clock_port}"]
+        return "tree", []
+    if source[0] != "cell" or not CLOCK_GATE_CELL.match(source[1].type):
+        return "other", [f"{label} reaches {describe(source, passed)}, neither the clock tree nor a clock gate"]
+
+    gate = source[1]
+    problems = []
+    test_source, test_passed = nets.trace(nets.net_of(gate, "SE"))
+    if constant_level(test_source, test_passed) != "0":
+        problems.append(f"clock gate {gate.name}: test enable SE is on {describe(test_source, test_passed)}, "
+                        f"not a constant low")
+
+    enable_net = nets.net_of(gate, "ENA")
+    chip_enable_net = nets.net_of(macro, "ce_in")
+    enable_source, enable_passed = nets.trace(enable_net)
+    chip_enable_source, chip_enable_passed = nets.trace(chip_enable_net)
+    if enable_net is None or chip_enable_net is None:
+        shared = set()
+    else:
+        shared = (set(walked_nets(nets, enable_net, enable_passed))
+                  & set(walked_nets(nets, chip_enable_net, chip_enable_passed)))
+    if not shared:
+        inverted = (enable_source == chip_enable_source
+                    and inversions(enable_passed) % 2 != inversions(chip_enable_passed) % 2)
+        problems.append(f"clock gate {gate.name}: enable ENA is on {describe(enable_source, enable_passed)}"
+                        f"{', inverted' if inverted else ''}, "
+                        f"not the macro's ce_in from {describe(chip_enable_source, chip_enable_passed)}")
+    return "gate", problems
+
+
+def check_macro_clocks(nets, clock_port, only=None):
+    sources = {}
+    violations = []
+    for macro in nets.design.cells:
+        if nets.library.classes.get(macro.type) != "BLOCK":
+            continue
+        if only is not None and not only.search(canonical(macro.name)):
+            continue
+        if not any(pin in MACRO_CLOCK_PINS for pin in nets.library.pins[macro.type]):
+            continue
+        kind, problems = check_macro_clock(nets, macro, clock_port)
+        sources[macro.name] = kind
+        violations.extend(f"{macro.name}: {problem}" for problem in problems)
+    return sources, violations
+
+
+def clock_summary(sources, violations):
+    gated = sum(1 for kind in sources.values() if kind == "gate")
+    tree = sum(1 for kind in sources.values() if kind == "tree")
+    other = len(sources) - gated - tree
+    if not sources:
+        return "macro clocks: no macro clock pin found"
+    parts = []
+    if gated:
+        failing = {violation.split(": ", 1)[0] for violation in violations}
+        passing = sum(1 for name, kind in sources.items() if kind == "gate" and name not in failing)
+        parts.append(f"{gated} through clock gates, {passing} of them pass")
+    if tree or not gated:
+        parts.append(f"{tree} from the clock tree")
+    if other:
+        parts.append(f"{other} from elsewhere")
+    if not gated:
+        parts.append("no clock gate to judge")
+    return "macro clocks: " + ", ".join(parts)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
@@ -860,6 +966,7 @@ def main():
     parser.add_argument("--test-select", default=r"(^|\.)bist_select(\$\S*|_reg)?$",
                         help="expression for the BIST select register or its output net, '.' between levels")
     parser.add_argument("--only", help="check only the macros whose names (with '.' for '/') match this expression")
+    parser.add_argument("--clock-port", default="clk", help="clock port whose tree may reach a macro's clock pin")
     parser.add_argument("--quiet", action="store_true", help="print only the totals and the violations")
     options = parser.parse_args()
 
@@ -872,6 +979,7 @@ def main():
         nets = Nets(design)
         only = re.compile(options.only) if options.only else None
         counts, violations = check(nets, re.compile(options.functional_select), re.compile(options.test_select), only)
+        clock_sources, clock_violations = check_macro_clocks(nets, options.clock_port, only)
     except NetlistError as error:
         print(f"ERROR: {options.netlist}: {error}")
         return 2
@@ -880,14 +988,18 @@ def main():
     total_passing = sum(passing for _, _, passing in counts.values())
     width = max([len(name) for name in counts] + [5])
     if not options.quiet:
-        print(f"{'macro':<{width}}  {'type':<16}  {'pins':>5}  {'pass':>5}")
+        print(f"{'macro':<{width}}  {'type':<16}  {'pins':>5}  {'pass':>5}  clock")
         for name in sorted(counts):
             cell_type, pins, passing = counts[name]
-            print(f"{name:<{width}}  {cell_type:<16}  {pins:>5}  {passing:>5}")
+            print(f"{name:<{width}}  {cell_type:<16}  {pins:>5}  {passing:>5}  {clock_sources.get(name, '-')}")
     print(f"{'total':<{width}}  {len(counts):>3} macros        {total_pins:>5}  {total_passing:>5}")
+    print(clock_summary(clock_sources, clock_violations))
 
     if total_pins == 0:
         violations.append("no macro input pin found")
+    if not clock_sources:
+        violations.append("no macro clock pin found")
+    violations.extend(clock_violations)
     for violation in violations:
         print(f"VIOLATION: {violation}")
     print(f"{len(violations)} violations")
