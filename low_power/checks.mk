@@ -44,3 +44,15 @@ low-power-rtl-equiv-bad:
 	    echo "low-power-rtl-equiv-bad: the proof did not fail at $(LP_BAD_POINT)"; exit 1; \
 	  fi; \
 	  echo "low-power-rtl-equiv-bad: with its chip enable inverted, the proof fails at $(LP_BAD_POINT), as it must"
+
+# Macro clock rule of the test-logic check
+# The bad case clocks its macro through a gate whose test enable is on
+# scan_en, and only a rejection with exit 1 naming that pin passes.
+LP_CHECKS_DIR := $(LP_DIR)/checks
+
+.PHONY: check-macro-gates-bad
+check-macro-gates-bad: private BUILD_DIR = $(LP_CHECKS_DIR)
+check-macro-gates-bad:
+	@mkdir -p $(LP_CHECKS_DIR)/logs
+	$(call expect_failure,macro_gate_scan_en,1,test enable SE is on port scan_en,python3 scripts/check_test_logic.py \
+	  --only 'g_seam\[0\]\.u_slice\.u_even\.' tests/cases/test_logic/macro_gate_scan_en.v)
