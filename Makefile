@@ -262,32 +262,51 @@ power-sources: $(BUILD_DIR)/10_final.odb
 	python3 scripts/bump_sources.py --def $(BUILD_DIR)/10_final.def --out signoff/$(BLOCK).sources.toml
 
 # Continuous integration
-# The steps run in this order and the first failure ends the run. The flow
-# stops after scan stitching, so the netlist checks read that netlist.
+# The steps run in this order and the first failure ends the run. Release 2.0
+# takes its pins from the routed 1.0 block, so 1.0 is built to the end, and
+# the 2.0 flow stops after scan stitching, whose netlist the checks read.
 CI_SIGNOFF_DIR ?= build/signoff/ci
 CI_START := $(shell date +%s)
 
 ci:
-	signoff run signoff/$(BLOCK).toml --only lock,design,bench,mutants,coverage -j $(FLOW_THREADS) --out $(CI_SIGNOFF_DIR)
+	signoff run signoff/$(BLOCK).toml --only lock,design,bench -j $(FLOW_THREADS) --out $(CI_SIGNOFF_DIR)
 	$(MAKE) --no-print-directory hold-sources hold-cases-check
 	signoff run signoff/$(BLOCK)_hold.toml --only lock,design,bench -j $(FLOW_THREADS) --out $(CI_SIGNOFF_DIR)-hold
 	$(MAKE) --no-print-directory gain-sources gain-cases-check
 	signoff run signoff/$(BLOCK)_gain.toml --only lock,design,bench -j $(FLOW_THREADS) --out $(CI_SIGNOFF_DIR)-gain
-	$(MAKE) --no-print-directory place
-	$(MAKE) --no-print-directory check-floorplan
-	$(MAKE) --no-print-directory early EARLY_OUT=$(CI_SIGNOFF_DIR)-early
-	$(MAKE) --no-print-directory equiv
-	$(MAKE) --no-print-directory check-netlist reset-x-check reset-x-check-bad scan-shift-check-bad \
-	  SCAN_NETLIST=$(BUILD_DIR)/4_scan.v CHECKS_BUILD=$(BUILD_DIR)/checks SCAN_BUILD=$(BUILD_DIR)/scan
+	$(MAKE) --no-print-directory low-power-sources
+	signoff run signoff/$(BLOCK)_low_power.toml --only lock,design,bench,mutants,coverage -j $(FLOW_THREADS) \
+	  --out $(CI_SIGNOFF_DIR)-low-power
+	$(MAKE) --no-print-directory low-power-ci
 	@echo "ci: passed in $$(($$(date +%s) - $(CI_START))) s"
 
-# The project's own checks on the routed block first, then the whole
-# sign-off run, and last the read-back of the plain SDCs against that run;
-# the clock-tree report is for the run record. Releases 1.1 and 1.2 follow,
-# each built on the one before.
+# Every release is built and judged in turn, each sign-off run in a folder
+# of its own, and a failure in one doesn't stop the others: release 1.0,
+# release 2.0, which needs only the 1.0 database, then 1.1 and 1.2, each
+# built on the one before. The verdicts are listed at the end.
 SIGNOFF_OUT ?= build/signoff/$(BLOCK)
+SIGNOFF_RELEASES = signoff-base:$(SIGNOFF_OUT) signoff-low-power:$(SIGNOFF_LP_OUT) \
+	signoff-hold:$(SIGNOFF_HOLD_OUT) signoff-gain:$(SIGNOFF_GAIN_OUT)
 
-signoff: views check-floorplan check-floorplan-routed check-views-lef
+.PHONY: signoff-base
+signoff:
+	@failed=""; \
+	for release in $(SIGNOFF_RELEASES); do \
+	  $(MAKE) --no-print-directory $${release%%:*} || failed="$$failed $${release%%:*}"; \
+	done; \
+	for release in $(SIGNOFF_RELEASES); do \
+	  report=$${release#*:}/report.json; \
+	  if [ -f $$report ]; then \
+	    python3 -c "import json, sys; r = json.load(open(sys.argv[1])); print(f\"{sys.argv[2]}: {r['name']} {r['verdict']}\")" \
+	      $$report $${release%%:*}; \
+	  else echo "$${release%%:*}: no sign-off report"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+
+# Release 1.0: the project's own checks on the routed block first, then the
+# whole sign-off run, and last the read-back of the plain SDCs against that
+# run; the clock-tree report is for the run record.
+signoff-base: views check-floorplan check-floorplan-routed check-views-lef
 	$(MAKE) --no-print-directory check-netlist CHECK_NETLIST=$(BUILD_DIR)/final.v
 	$(MAKE) --no-print-directory scan-shift-check SCAN_NETLIST=$(BUILD_DIR)/final.v \
 	  SCAN_CHAINS=$(BUILD_DIR)/6_cts_scan_chains.txt SCAN_BUILD=$(BUILD_DIR)/scan
@@ -296,8 +315,6 @@ signoff: views check-floorplan check-floorplan-routed check-views-lef
 	  $(call run_layout_script,scripts/report_clock_tree.tcl) > $(BUILD_DIR)/reports/clock_tree.txt
 	signoff run signoff/$(BLOCK).toml -j $(FLOW_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory check-views-timing SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json
-	$(MAKE) --no-print-directory signoff-hold
-	$(MAKE) --no-print-directory signoff-gain
 
 # Release 1.1: the same checks on the ECO layout, whose stages make runs
 # only through hold-final, then its sign-off run and read-back
@@ -1332,7 +1349,7 @@ $(eval $(call lp_stage,3_place,2_floorplan.odb,flow/low_power/stages/3_place.tcl
 $(eval $(call lp_stage,4_scan,3_place.odb,flow/stages/4_scan.tcl))
 $(eval $(call lp_stage,5_detail_place,4_scan.odb,flow/stages/5_detail_place.tcl))
 $(eval $(call lp_stage,6_cts,5_detail_place.odb,flow/stages/6_cts.tcl))
-$(eval $(call lp_stage,7_global_route,6_cts.odb,flow/stages/7_global_route.tcl))
+$(eval $(call lp_stage,7_global_route,6_cts.odb,flow/low_power/stages/7_global_route.tcl))
 $(eval $(call lp_stage,8_detail_route,7_global_route.odb,flow/stages/8_detail_route.tcl))
 $(eval $(call lp_stage,9_hold_eco,8_detail_route.odb,flow/stages/9_hold_eco.tcl))
 $(eval $(call lp_stage,9_fill,9_hold_eco.odb,flow/stages/9_fill.tcl))
@@ -1341,10 +1358,63 @@ $(eval $(call lp_stage,10_final,9_fill.odb,flow/stages/10_final.tcl))
 # The floorplan reads the pins of the routed 1.0 DEF.
 $(LP_DIR)/.2_floorplan.inputs: $(LP_BASE)/10_final.odb
 
-.PHONY: low-power-place low-power-cts low-power-route low-power-final
+$(LP_DIR)/4_scan.v: $(LP_DIR)/4_scan.odb flow/stages/4_scan_netlist.tcl
+	$(LP_ENV) $(PNR) -log $(LP_DIR)/logs/4_scan_netlist.log flow/stages/4_scan_netlist.tcl > /dev/null \
+	  || { tail -20 $(LP_DIR)/logs/4_scan_netlist.log; exit 1; }
+
+$(LP_DIR)/10_final.gds: $(LP_DIR)/10_final.odb flow/lib/merge_gds.py
+	$(PYTHON_EXE) flow/lib/merge_gds.py --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --def $(LP_DIR)/10_final.def --out $@ --lef $(CELL_LEF) --gds $(CELL_GDS)
+
+# Generic targets run on the 2.0 layout in a make of their own, with the 2.0
+# database taken as built, so that the 1.0 stage rules never touch it.
+LP_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(LP_DIR) -o $(LP_DIR)/10_final.odb -o $(LP_DIR)/4_scan.odb
+LP_RESET_X = RESET_X_SOURCES="$(LP_RTL_FILES) tb/sram/fakeram_256x128.v tb/sram/fakeram_256x64.v tb/cells/kit_cells.v $(LP_CELLS)"
+
+.PHONY: low-power-place low-power-cts low-power-route low-power-final low-power-handoff low-power-ci
 low-power-place: $(LP_DIR)/4_scan.odb
 low-power-cts: $(LP_DIR)/6_cts.odb
 low-power-route: $(LP_DIR)/8_detail_route.odb
-low-power-final: $(LP_DIR)/10_final.odb
+
+low-power-final: $(LP_DIR)/10_final.gds
+	$(LP_MAKE) views
+	CLOCK_DEF=$(LP_DIR)/10_final.def SPEF_SLOW=$(LP_DIR)/final.spef SPEF_FAST=$(LP_DIR)/final.spef \
+	  $(call run_layout_script,scripts/report_clock_tree.tcl) > $(LP_DIR)/reports/clock_tree.txt
+	@grep "^slow\|^fast" $(LP_DIR)/reports/clock_tree.txt
+
+low-power-handoff: low-power-final
+	mkdir -p handoff/2.0
+	cp $(addprefix $(LP_DIR)/views/,$(ECO_VIEWS)) handoff/2.0/
+
+# The 2.0 part of continuous integration: the flow through scan stitching,
+# its floorplan and early checks, and the proofs and checks of its netlist
+low-power-ci: $(LP_DIR)/4_scan.v
+	$(LP_MAKE) check-floorplan
+	signoff run signoff/$(BLOCK)_low_power.toml --early $(LP_DIR)/4_scan.def -j $(FLOW_THREADS) --out $(CI_SIGNOFF_DIR)-low-power-early
+	$(LP_MAKE) equiv RTL_FILES="$(LP_RTL_FILES)"
+	$(MAKE) --no-print-directory low-power-rtl-equiv low-power-rtl-equiv-bad
+	$(LP_MAKE) check-netlist CHECK_NETLIST=$(LP_DIR)/4_scan.v
+	$(MAKE) --no-print-directory check-macro-gates-bad
+	$(LP_MAKE) reset-x-check reset-x-check-bad CHECKS_BUILD=$(LP_DIR)/checks $(LP_RESET_X)
+	$(LP_MAKE) scan-shift-check-bad SCAN_NETLIST=$(LP_DIR)/4_scan.v SCAN_CHAINS=$(LP_DIR)/4_scan_chains.txt \
+	  SCAN_BUILD=$(LP_DIR)/scan
+
+# Release 2.0 sign-off: the project's checks on the routed 2.0 layout and
+# its netlist, the proofs against 1.2, the sign-off run and the read-back
+SIGNOFF_LP_OUT ?= build/signoff/$(BLOCK)_low_power
+SIGNOFF_LP_ARGS ?= $(SIGNOFF_ARGS)
+
+.PHONY: signoff-low-power
+signoff-low-power: low-power-final
+	$(LP_MAKE) check-floorplan-routed ROUTED_CHAINS=$(LP_DIR)/6_cts_scan_chains.txt
+	$(LP_MAKE) check-views-lef
+	$(LP_MAKE) check-netlist CHECK_NETLIST=$(LP_DIR)/final.v
+	$(MAKE) --no-print-directory check-macro-gates-bad
+	$(LP_MAKE) scan-shift-check SCAN_NETLIST=$(LP_DIR)/final.v SCAN_CHAINS=$(LP_DIR)/6_cts_scan_chains.txt \
+	  SCAN_BUILD=$(LP_DIR)/scan
+	$(LP_MAKE) reset-x-check CHECKS_BUILD=$(LP_DIR)/checks $(LP_RESET_X)
+	$(MAKE) --no-print-directory low-power-rtl-equiv low-power-rtl-equiv-bad
+	signoff run signoff/$(BLOCK)_low_power.toml -j $(FLOW_THREADS) --out $(SIGNOFF_LP_OUT) $(SIGNOFF_LP_ARGS)
+	$(LP_MAKE) check-views-timing SIGNOFF_REPORT=$(SIGNOFF_LP_OUT)/report.json
 
 include low_power/checks.mk

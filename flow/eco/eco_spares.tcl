@@ -79,7 +79,10 @@ proc place_extent {places x1 x2 y1 y2} {
 # as high as the core's lower edge allows at that pitch, and its groups are
 # spread evenly over the logic in each gap between the pyramid macros. Sites
 # that no logic cell needs are dropped, those that serve fewest cells first.
-proc spare_sites {radius} {
+# With split_wide, a column whose logic is wider than a channel gets a site
+# for each channel width of it, as the end strips of an unrouted placement
+# need.
+proc spare_sites {radius {split_wide 0}} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
     set left [to_um [$core xMin]]
@@ -136,8 +139,13 @@ proc spare_sites {radius} {
     foreach span $columns {
         foreach {y y1 y2} [list $top_row $split $top $low_row $low_row $split] {
             lassign [place_extent $places {*}$span $y1 $y2] low high
-            if {$low ne ""} {
-                lappend sites [list [expr {($low + $high) / 2.0}] $y]
+            if {$low eq ""} continue
+            set count 1
+            if {$split_wide} {
+                set count [expr {max(1, int(ceil(($high - $low) / (2.0 * $half_channel))))}]
+            }
+            for {set k 0} {$k < $count} {incr k} {
+                lappend sites [list [expr {$low + ($high - $low) * ($k + 0.5) / $count}] $y]
             }
         }
     }

@@ -1,8 +1,12 @@
 # Checks that stop the flow
 
 # The SDC is read with queries that fail when they find nothing, because
-# OpenSTA only warns and then drops the constraint.
+# OpenSTA only warns and then drops the constraint. With ::fresh_constraints
+# set, each mode is read alone, as sign-off reads it (take_back_constraints).
 proc read_constraints {{mode ""}} {
+    if {[info exists ::fresh_constraints]} {
+        take_back_constraints
+    }
     if {$mode ne ""} {
         set ::env(SIGNOFF_MODE) $mode
     } else {
@@ -27,6 +31,41 @@ proc read_constraints {{mode ""}} {
     if {$failed} {
         error $message
     }
+}
+
+# Case analysis and path exceptions of the modes read so far, taken back
+# read_sdc adds to what is set. Each mode sets clocks, port delays, loads and
+# derates again, but an earlier mode's case analysis and exceptions stay: read
+# after the layout mode, shift kept the 1,000 ps bounds on the reset pins,
+# whose shift budget is 2,500 ps, and showed -2,108.7 ps of setup where
+# sign-off reads +4,622.8. The timer's own SDC lists what is set (the
+# constraints set no disabled arcs or clock groups).
+proc take_back_constraints {} {
+    set file [file tempfile path]
+    close $file
+    write_sdc -digits 4 $path
+    set file [open $path]
+    set text [string map [list \\\n " "] [read $file]]
+    close $file
+    file delete $path
+    foreach command [split $text \n] {
+        if {[regsub {^set_case_analysis } $command {take_back_case_analysis } command] ||
+            [regsub {^set_(?:false_path|multicycle_path|max_delay|min_delay) } $command {take_back_exception } command]} {
+            uplevel #0 $command
+        }
+    }
+}
+
+proc take_back_case_analysis {value objects} {
+    unset_case_analysis $objects
+}
+
+proc take_back_exception {args} {
+    set points {}
+    foreach index [lsearch -all -regexp $args {^-(rise_|fall_)?(from|through|to)$}] {
+        lappend points [lindex $args $index] [lindex $args $index+1]
+    }
+    unset_path_exceptions {*}$points
 }
 
 # Unconstrained endpoints, ports without a delay, unclocked registers and

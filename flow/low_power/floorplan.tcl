@@ -41,18 +41,10 @@ foreach term [$block getBTerms] {
     lassign [dict get $base_pins $name] layer x1 y1 x2 y2
     set pin [odb::dbBPin_create $term]
     odb::dbBox_create $pin [$tech findLayer $layer] $x1 $y1 $x2 $y2
-    $pin setPlacementStatus FIXED
+    $pin setPlacementStatus LOCKED
     incr copied
 }
 if {$copied != [dict size $base_pins]} {
     error "floorplan: $copied pins placed of the [dict size $base_pins] in $base_def"
 }
 puts "floorplan: $copied pins fixed where $base_def has them"
-
-# Macro clock gates
-# The gates are kept as synthesis wrote them.
-foreach inst [$block getInsts] {
-    if {[string match ICGx8DC* [[$inst getMaster] getName]]} {
-        $inst setDoNotTouch 1
-    }
-}

@@ -62,7 +62,9 @@ foreach clock {clk pclk} {
 # and late, as the registers' mean is. The lead is aimed at 50 ps on the
 # placement estimate, because routing took the branch another 9 to 14 ps
 # ahead of the registers in trial layouts.
-set macro_lead 50.0
+if {![info exists macro_lead]} {
+    set macro_lead 50.0
+}
 
 proc midway_arrival {pin} {
     with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
@@ -105,6 +107,42 @@ clock_tree_synthesis -clk_nets macro_clock_net -buf_list {BUFx12f_ASAP7_75t_L BU
 # passes at the delay that each buffer was seen to give
 set ::clock_tree_built 1
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+
+# Register tree insertion
+# A layout that takes the place of an earlier one at the chip top holds the
+# registers' mean arrival at the slow corner to that layout's, given as
+# register_insertion in ps on placement estimates. Delay buffers between the
+# clock port's net and the root buffer make up the difference.
+if {[info exists register_insertion]} {
+    set root_delays {}
+    set root_step 15.0
+    for {set pass 0} {$pass < 5} {incr pass} {
+        estimate_parasitics -placement
+        set mean [mean_clock_arrival clk slow]
+        set count [expr {int(round(($register_insertion - $mean) / $root_step))}]
+        puts [format "clock: register tree insertion %.1f ps with %d root delay buffers, aimed at %.1f" \
+                  $mean [llength $root_delays] $register_insertion]
+        if {$count <= 0} break
+        set net $port_net
+        if {[llength $root_delays] > 0} {
+            set net [[[lindex $root_delays end] findITerm Y] getNet]
+        }
+        for {} {$count > 0} {incr count -1} {
+            set name register_clock_delay_[llength $root_delays]
+            set delay [odb::dbInst_create $block $delay_master $name]
+            set output [odb::dbNet_create $block ${name}_net]
+            $output setSigType CLOCK
+            [$delay findITerm A] connect $net
+            [$delay findITerm Y] connect $output
+            $delay setLocation $root_x $root_y
+            $delay setPlacementStatus PLACED
+            lappend root_delays $delay
+            set net $output
+        }
+        [$root_buffer findITerm A] connect $net
+        global_connect
+    }
+}
 set delays {}
 set step 20.0
 set last ""

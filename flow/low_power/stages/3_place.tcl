@@ -40,13 +40,17 @@ foreach inst [$block getInsts] {
 }
 puts "place: $gates macro clock gates beside their macros' clock pins"
 
+# Spare sites are chosen among legal cell places, since global placement
+# leaves some cells over the macros' edges.
+detailed_placement
+
 # Spare groups
 # The spare cells of release 1.1, placed here so that their flops are sinks
 # of the clock tree and links of the scan chains like any register. Groups
 # within reach of the core registers or the sequencer hold two more AO22,
 # since the register-map changes of 1.2 took every AO22 there.
 set spare_radius 28.5
-set sites [spare_sites $spare_radius]
+set sites [spare_sites $spare_radius 1]
 set register_places {}
 foreach inst [$block getInsts] {
     if {[regexp {^u_regs/|^u_engine/u_sequencer/} [plain_name $inst]]} {
@@ -55,6 +59,7 @@ foreach inst [$block getInsts] {
 }
 set base_gates $spare_gates
 set clock_net [[$block findBTerm clk] getNet]
+set scan_en [[$block findBTerm scan_en] getNet]
 set spare_cells {}
 set rich_groups 0
 for {set group 0} {$group < [llength $sites]} {incr group} {
@@ -70,12 +75,16 @@ for {set group 0} {$group < [llength $sites]} {incr group} {
     lassign [make_spare_group $group $x $y] group_gates group_flops
     foreach flop $group_flops {
         [$flop findITerm CLK] connect $clock_net
+        [$flop findITerm SI] connect [[$flop findITerm QN] getNet]
+        [$flop findITerm SE] connect $scan_en
     }
     lappend spare_cells {*}$group_gates {*}$group_flops
 }
 set spare_gates $base_gates
 join_fences $spare_cells
 global_connect
+detailed_placement
+check_placement -verbose
 puts "place: [llength $sites] spare groups of [llength $spare_cells] cells, $rich_groups of them with three AO22"
 
 estimate_parasitics -placement
