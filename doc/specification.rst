@@ -346,3 +346,45 @@ rerouted, a worst setup slack of at least +50 ps at SS, hold met at every
 corner with spare buffers or longer routes as the only repair, the chain
 lengths of 1.1 and no worse clock slew at TT than 1.1's. The run record is
 ``runs/eco_gain_hold.rst``.
+
+Release 2.0
+-----------
+
+Release 2.0 is a power respin of the release 1.2 function. On the workload at
+TT, 1.2 draws 134.4 mW (estimate), and 53.8 mW of it is the clock pins of the
+20 macros: the macro views charge 1.345 pJ on every clock edge whether the
+macro is enabled or not, and no macro clock was gated, although the
+requirements ask for clock gating throughout. A seam's banks are enabled on
+only 4.6 to 8.3% of the workload's cycles (``runs/low_power.rst``). Against
+release 1.2 it changes the following, and nothing else:
+
+=====================  ================================================================
+item                   release 2.0
+=====================  ================================================================
+SRAM wrappers          each macro is clocked through a clock gate of its own (``macro_clock_gate``, ICGx8DC), enabled by the macro's chip enable after the test multiplexer, test enable tied low
+registers, ``ID``      unchanged, ``ID`` reads ``0x5EA1_0120``
+cycles                 unchanged, 7,606 per line on the workload and 2,618 for a BIST run
+ports, pins, outline   those of release 1.0, pin for pin
+layout                 a new implementation from synthesis to GDS on the release 1.0 floorplan, with new masks
+=====================  ================================================================
+
+The macro models do nothing on an edge with ``ce_in`` low, and read data is
+used only in the cycle after a read, so gating the clock with the chip enable
+leaves the function as it was. The gate's test enable is tied low because no
+scan data passes through a macro, and a tied pin keeps every macro input at
+exactly one gate of test logic (requirement 9). BIST reaches the gate through
+the test multiplexer's output like any other access. The register-bank gate
+(ICGx2) would slew about 100 ps at TT into the 25 fF macro clock pin, so the
+macro gate is the x8 cell, which gives about 28 ps, and it is placed beside
+the macro's clock pin. The macros' clock branch is aimed at the macro pins
+through the gates, and the register tree keeps release 1.0's insertion
+delay, so that a top balanced to the 1.0 views needs no change.
+
+The change is the patch ``low_power/rtl.patch`` (with ``design.patch``),
+applied after those of ``eco/seam_hold/`` and ``eco/gain_hold/`` by ``make
+low-power-sources``, and the 1.2 testbench, model and vectors are used
+unchanged. The targets are those of release 1.0, and in addition at most 95 mW
+on the workload at TT (estimate), a worst setup slack of at least +50 ps at
+SS, a worst clock slew at TT of at most 35 ps, the register insertion at SS
+within 5 ps of 1.0's, a macro lead at FF at least 1.0's, and the cycle counts
+of 1.2. The run record is ``runs/low_power.rst``.

@@ -5,9 +5,8 @@
 # than the placement estimate of its tree, and the chip top is balanced to it.
 set register_insertion 346.0
 
-# Routing takes the gated branch 22 ps further ahead of the registers than
-# the placement estimate (72.3 ps of lead at SS on a 50 ps aim), against 12
-# ps on 1.0, so the aim is 38 ps for about 60 routed.
-set macro_lead 38.0
+# The macro branch keeps 1.0's aim. Its delay buffers come in steps of
+# about 17 ps: four give 72 ps of lead at SS and 47 ps at FF once routed,
+# five give 50 and 34 ps and cost 27 ps of setup on the macro read paths.
 
 source [file dirname [info script]]/../seam_aligner/clock.tcl
