@@ -8,32 +8,35 @@ each has a bad input that shows it failing, kept in ``tests/cases/`` or made
 from the good netlist at run time. A check that cannot read its input fails
 as well.
 
-===============================  ==========================================  =====================================================
-check                            make target                                 run by
-===============================  ==========================================  =====================================================
-test logic on the macro inputs   ``check-netlist``                           ``make ci`` (stitched netlist), ``make signoff`` (routed netlist)
-SLVT share                       ``check-netlist``                           ``make ci``, ``make signoff``
-unknown outputs after reset      ``reset-x-check``                           ``make ci``, ``make signoff``
-floorplan                        ``check-floorplan``,                        ``make ci`` (placed block), ``make signoff`` (placed and routed block)
-                                 ``check-floorplan-routed``
-scan shift                       ``scan-shift-check``                        ``make ci`` (stitched netlist), ``make signoff`` (routed netlist)
-LEF abstract                     ``check-views-lef``                         by hand (the target builds the views first)
-read-back of the plain SDCs      ``check-views-timing``                      by hand, after a sign-off run of the same layout
-held vectors of release 1.1      ``hold-cases-check``                        ``make ci``
-gain-only vectors of release 1.2 ``gain-cases-check``                        ``make ci``
-ECO endpoints and patch          ``check-eco-patch-bad``                     by hand, with ``hold-patch-equiv``
-ECO stages against 1.0           ``hold-checks-bad``                         ``make hold-final``
-spare distance                   ``check-spares``                            ``make signoff`` (1.1 layout)
-frozen exceptions                ``check-frozen-except``                     ``make signoff`` (1.1 layout)
-metal-only routing               ``gain-route``                              ``make gain-final``
-patch on spare cells             ``gain-patch-bad``, ``gain-patch-equiv``    ``make signoff`` (1.2 layout)
-DEF layers against 1.1           ``check-def-layers``, ``-bad``              ``make gain-final`` (gate), ``make signoff`` (1.2 layout)
-mask change list                 ``gds-xor``, ``gds-xor-bad``                ``make signoff`` (1.2 layout)
-===============================  ==========================================  =====================================================
+=================================  ==========================================  =====================================================
+check                              make target                                 run by
+=================================  ==========================================  =====================================================
+test logic on the macro inputs     ``check-netlist``                           ``make ci`` (stitched netlist), ``make signoff`` (routed netlist)
+SLVT share                         ``check-netlist``                           ``make ci``, ``make signoff``
+unknown outputs after reset        ``reset-x-check``                           ``make ci``, ``make signoff``
+floorplan                          ``check-floorplan``,                        ``make ci`` (placed block), ``make signoff`` (placed and routed block)
+                                   ``check-floorplan-routed``
+scan shift                         ``scan-shift-check``                        ``make ci`` (stitched netlist), ``make signoff`` (routed netlist)
+LEF abstract                       ``check-views-lef``                         by hand (the target builds the views first)
+read-back of the plain SDCs        ``check-views-timing``                      by hand, after a sign-off run of the same layout
+held vectors of release 1.1        ``hold-cases-check``                        ``make ci``
+gain-only vectors of release 1.2   ``gain-cases-check``                        ``make ci``
+ECO endpoints and patch            ``check-eco-patch-bad``                     by hand, with ``hold-patch-equiv``
+ECO stages against 1.0             ``hold-checks-bad``                         ``make hold-final``
+spare distance                     ``check-spares``                            ``make signoff`` (1.1 layout)
+frozen exceptions                  ``check-frozen-except``                     ``make signoff`` (1.1 layout)
+metal-only routing                 ``gain-route``                              ``make gain-final``
+patch on spare cells               ``gain-patch-bad``, ``gain-patch-equiv``    ``make signoff`` (1.2 layout)
+DEF layers against 1.1             ``check-def-layers``, ``-bad``              ``make gain-final`` (gate), ``make signoff`` (1.2 layout)
+mask change list                   ``gds-xor``, ``gds-xor-bad``                ``make signoff`` (1.2 layout)
+macro clock gates                  ``check-macro-gates-bad``                   ``make ci`` (2.0 stitched netlist), ``make signoff`` (2.0 layout)
+2.0 RTL against 1.2                ``low-power-rtl-equiv``, ``-bad``           ``make ci``, ``make signoff`` (2.0)
+=================================  ==========================================  =====================================================
 
 ``make signoff`` runs the checks of its column on the 1.0 layout and then
-again on the 1.1 layout of the ECO, with the 1.1 chain report and the patched
-RTL.
+again on the 2.0 layout, the 1.1 layout of the ECO and the 1.2 layout, each
+with its own chain report and patched RTL. ``make ci`` runs its checks on the
+stitched 2.0 netlist and the 2.0 sources.
 
 A few more scripts write reports for the closure of the layout: the clock
 tree, the closure timing, the hold cells with congestion and wire, and a
@@ -96,6 +99,36 @@ violation, for example::
 (with ``.`` between levels), which is how the bad case below is run on one
 bank. Exit code 1 means at least one violation, a missing macro or no macro
 pin at all.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+The same script also walks back from each macro's ``clk`` pin to the cell
+that drives it. On 1.0, 1.1 and 1.2 that is a clock buffer, and the summary
+says that there is no clock gate to judge. From release 2.0 the driver is
+the macro's own clock gate, and the gate passes only when its test enable
+``SE`` is a constant low (a tie cell or ``1'b0``) and its ``ENA`` is the net
+on the macro's ``ce_in``, through buffers at most. Anything else, such as
+``SE`` on ``scan_en`` or ``test_mode``, ``ENA`` through a gate with
+``scan_en``, or an inverted enable, is a violation, because it would put a
+second gate of test logic on the edge that lets the macro act. The bad case
+``tests/cases/test_logic/macro_gate_scan_en.v`` has one gate with ``SE`` on
+``scan_en`` and must fail with exit 1 and ``test enable SE is on port
+scan_en``.
+
+2.0 RTL against 1.2
+~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 may differ from the 1.2 RTL only at the macros' clock pins.
+``scripts/low_power_bypass.py`` writes a copy of the 2.0 synthesis in which
+each of the 20 macro clock gates is a buffer from its clock, and stops unless
+it finds exactly 20. ``make low-power-rtl-equiv`` proves that copy equal to
+the 1.2 RTL with the equivalence checker, the macros compared at their pins.
+Its bad case inverts the chip enable of one macro in the copy and passes
+only when the proof fails at that macro's ``ce_in``. That the gate leaves the
+function as it was rests on the macro model, which does nothing on an edge
+with ``ce_in`` low; sign-off's equiv and rtl checks compare the 2.0 netlist
+with the 2.0 RTL, and the bench runs on both.
 
 SLVT share
 ----------

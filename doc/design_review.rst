@@ -339,3 +339,91 @@ The runs below are those of the 1.2 testbench (section "Release 1.2" of
      - sign-off's design and bench checks, with the simulation time in the
        run record (26.3 s beside coverage and mutants); coverage and mutants
        on the 1.2 RTL
+
+Review of the release 2.0 plan
+------------------------------
+
+The plan for the power respin was reviewed against the release 1.0 layout
+and its closure record, with the 1.2 RTL as the function. The figures of
+the 2.0 layout are in ``runs/low_power.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The clock-gate wrapper instantiates ICGx2, which is on the don't-use
+       list, so no repair upsizes it. Into a 25 fF macro clock pin a few um
+       away it slews about 100 ps at TT and 154 ps at SS, against sign-off's
+       60 ps clock-pin bar and the plan's 35 ps, on all 20 macros.
+     - high
+     - Each macro has a gate of its own, ``macro_clock_gate``, an ICGx8DC
+       that synthesis keeps as instantiated. The ICG cells stay on the
+       don't-use list, so no repair resizes or swaps it, and its four-state
+       model (``low_power/cells/``) stands beside the locked cell models.
+       The layout places each gate in its macro's channel beside the
+       macro's clock pin.
+     - sign-off's clocks check with ``clock_slew_ps`` tightened to 35 in
+       ``signoff/seam_aligner_low_power.toml``
+   * - P2
+     - The macro pins lead the registers' mean by +57.1 ps at SS and
+       +31.0 ps at FF in 1.0. An ICGx2 in the branch adds 86 ps at SS and
+       42 ps at FF, and what the branch can give back leaves about +25 ps
+       at SS and +18 ps at FF, so macro input hold goes negative on 19 of
+       20 macros at FF and hold cells pile into the channels.
+     - high
+     - The x8 gate, and the branch's delay chain aimed at the macro pins
+       through the gates. The macros join the branch at their gates' clock
+       pins, and the arrivals that set the chain are read at the macro
+       pins. The chain's buffers come in steps of about 17 ps, and four of
+       them give the lead in the run record.
+     - the clock-tree report of ``make low-power-final`` (macro leads at SS
+       and FF against 1.0's on the same extraction), ``make closure-timing``
+       on the 2.0 layout, and hold at every corner in sign-off
+   * - P3
+     - 1.1 and 1.2 kept the clock tree, so a top balanced to 1.0 needed no
+       change. A new tree on the 1.0 floorplan gave 338 and 350 ps at SS in
+       two layouts, and the flow places the pins again after global
+       placement, so the bus order follows the new placement and the
+       frozen pins and pin order fail.
+     - medium
+     - The floorplan fixes every signal pin where the routed 1.0 DEF has
+       it, and the 2.0 placement stage places no pins. The clock stage
+       holds the registers' mean arrival at SS to 1.0's by delay buffers
+       between the clock port and the root buffer (two in this layout: the
+       tree alone came to 314 ps on placement estimates).
+     - sign-off's frozen ``pins``, ``pin_order`` and ``outline`` against the
+       1.0 DEF, and the ``clock_latency_ns`` goal within 5 ps of 1.0's
+       349.5 ps
+   * - P4
+     - With its test enable on ``scan_en``, the gate stores enable OR
+       scan_en and so puts test logic on the edge that lets the macro act,
+       after the test multiplexer's AO22, which is two gates of test logic.
+       The check on the routed netlist skipped macro clock pins and would
+       not see it.
+     - medium
+     - The macro gates' test enable is tied low. No scan data passes through
+       a macro, so the macros need no clock in shift, and BIST reaches the
+       gate through the test multiplexer's output as before.
+       ``scripts/check_test_logic.py`` follows each macro clock pin to its
+       driver and fails when a clock gate there has its test enable on
+       anything but a constant low or its enable on another net than the
+       macro's ``ce_in``.
+     - ``make check-netlist`` on the routed 2.0 netlist, with the bad case
+       ``make check-macro-gates-bad`` (a gate with SE on ``scan_en``);
+       runs ``bist`` and ``bist_fault`` at gate level in sign-off's gatesim
+   * - P5
+     - With goals only on power and setup, a gate that gives 44 ps of clock
+       slew or a bench that measures 7,700 line cycles still gives SIGNOFF
+       PASS, although the plan holds slew to 35 ps and the cycle counts to
+       1.2's.
+     - medium
+     - ``clock_slew_ps`` is 35 under [limits], with goals on
+       ``bench_line_cycles`` (at most 7,606), ``bench_bist_cycles`` (at most
+       2,618) and ``clock_latency_ns``.
+     - sign-off's goals and clocks check in the 2.0 release run
