@@ -1362,13 +1362,34 @@ $(LP_DIR)/4_scan.v: $(LP_DIR)/4_scan.odb flow/stages/4_scan_netlist.tcl
 	$(LP_ENV) $(PNR) -log $(LP_DIR)/logs/4_scan_netlist.log flow/stages/4_scan_netlist.tcl > /dev/null \
 	  || { tail -20 $(LP_DIR)/logs/4_scan_netlist.log; exit 1; }
 
-$(LP_DIR)/10_final.gds: $(LP_DIR)/10_final.odb flow/lib/merge_gds.py
-	$(PYTHON_EXE) flow/lib/merge_gds.py --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --def $(LP_DIR)/10_final.def --out $@ --lef $(CELL_LEF) --gds $(CELL_GDS)
+# Hold ECO on sign-off's parasitics
+# Sign-off extracts the routed block (its parasitics check alone), and the
+# ECO stage repairs hold on that extraction, routes its cells and writes the
+# release layout to build/low_power/final, under the names of a final stage.
+LP_FINAL := $(LP_DIR)/final
+LP_PARASITICS := $(LP_DIR)/signoff_parasitics
+
+$(LP_DIR)/.signoff_parasitics.done: $(LP_DIR)/10_final.odb
+	signoff run signoff/$(BLOCK)_low_power.toml --only parasitics -D layout=low_power -j $(FLOW_THREADS) \
+	  --out $(LP_PARASITICS) > $(LP_DIR)/logs/signoff_parasitics.log 2>&1 || { tail -5 $(LP_DIR)/logs/signoff_parasitics.log; exit 1; }
+	touch $@
+
+$(LP_DIR)/.11_hold_signoff.inputs: $(LP_DIR)/.signoff_parasitics.done FORCE
+	@sha256sum $(LP_DIR)/10_final.odb $(LP_PARASITICS)/parasitics/SS.spef $(LP_PARASITICS)/parasitics/FF.spef \
+	  flow/low_power/stages/11_hold_signoff.tcl $(LP_FLOW_SCRIPTS) $(SDC_FILE) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(LP_FINAL)/10_final.odb: $(LP_DIR)/.11_hold_signoff.inputs
+	mkdir -p $(LP_FINAL)/logs $(LP_FINAL)/reports
+	$(LP_ENV) ECO_PARASITICS_DIR=$(LP_PARASITICS)/parasitics $(PNR) -log $(LP_DIR)/logs/11_hold_signoff.log \
+	  flow/low_power/stages/11_hold_signoff.tcl > /dev/null || { tail -20 $(LP_DIR)/logs/11_hold_signoff.log; exit 1; }
 
 # Generic targets run on the 2.0 layout in a make of their own, with the 2.0
-# database taken as built, so that the 1.0 stage rules never touch it.
-LP_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(LP_DIR) -o $(LP_DIR)/10_final.odb -o $(LP_DIR)/4_scan.odb
+# databases taken as built, so that the 1.0 stage rules never touch them:
+# the stitched placement in build/low_power, the release layout in its final
+# folder.
+LP_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(LP_DIR) -o $(LP_DIR)/4_scan.odb
+LP_FINAL_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(LP_FINAL) -o $(LP_FINAL)/10_final.odb
 LP_RESET_X = RESET_X_SOURCES="$(LP_RTL_FILES) tb/sram/fakeram_256x128.v tb/sram/fakeram_256x64.v tb/cells/kit_cells.v $(LP_CELLS)"
 
 .PHONY: low-power-place low-power-cts low-power-route low-power-final low-power-handoff low-power-ci
@@ -1376,15 +1397,15 @@ low-power-place: $(LP_DIR)/4_scan.odb
 low-power-cts: $(LP_DIR)/6_cts.odb
 low-power-route: $(LP_DIR)/8_detail_route.odb
 
-low-power-final: $(LP_DIR)/10_final.gds
-	$(LP_MAKE) views
-	CLOCK_DEF=$(LP_DIR)/10_final.def SPEF_SLOW=$(LP_DIR)/final.spef SPEF_FAST=$(LP_DIR)/final.spef \
+low-power-final: $(LP_FINAL)/10_final.odb
+	$(LP_FINAL_MAKE) final views
+	CLOCK_DEF=$(LP_FINAL)/10_final.def SPEF_SLOW=$(LP_FINAL)/final.spef SPEF_FAST=$(LP_FINAL)/final.spef \
 	  $(call run_layout_script,scripts/report_clock_tree.tcl) > $(LP_DIR)/reports/clock_tree.txt
 	@grep "^slow\|^fast" $(LP_DIR)/reports/clock_tree.txt
 
 low-power-handoff: low-power-final
 	mkdir -p handoff/2.0
-	cp $(addprefix $(LP_DIR)/views/,$(ECO_VIEWS)) handoff/2.0/
+	cp $(addprefix $(LP_FINAL)/views/,$(ECO_VIEWS)) handoff/2.0/
 
 # The 2.0 part of continuous integration: the flow through scan stitching,
 # its floorplan and early checks, and the proofs and checks of its netlist
@@ -1406,15 +1427,15 @@ SIGNOFF_LP_ARGS ?= $(SIGNOFF_ARGS)
 
 .PHONY: signoff-low-power
 signoff-low-power: low-power-final
-	$(LP_MAKE) check-floorplan-routed ROUTED_CHAINS=$(LP_DIR)/6_cts_scan_chains.txt
-	$(LP_MAKE) check-views-lef
-	$(LP_MAKE) check-netlist CHECK_NETLIST=$(LP_DIR)/final.v
+	$(LP_FINAL_MAKE) check-floorplan-routed ROUTED_CHAINS=$(LP_DIR)/6_cts_scan_chains.txt
+	$(LP_FINAL_MAKE) check-views-lef
+	$(LP_FINAL_MAKE) check-netlist CHECK_NETLIST=$(LP_FINAL)/final.v
 	$(MAKE) --no-print-directory check-macro-gates-bad
-	$(LP_MAKE) scan-shift-check SCAN_NETLIST=$(LP_DIR)/final.v SCAN_CHAINS=$(LP_DIR)/6_cts_scan_chains.txt \
-	  SCAN_BUILD=$(LP_DIR)/scan
-	$(LP_MAKE) reset-x-check CHECKS_BUILD=$(LP_DIR)/checks $(LP_RESET_X)
+	$(LP_FINAL_MAKE) scan-shift-check SCAN_NETLIST=$(LP_FINAL)/final.v SCAN_CHAINS=$(LP_DIR)/6_cts_scan_chains.txt \
+	  SCAN_BUILD=$(LP_FINAL)/scan
+	$(LP_FINAL_MAKE) reset-x-check CHECKS_BUILD=$(LP_FINAL)/checks $(LP_RESET_X)
 	$(MAKE) --no-print-directory low-power-rtl-equiv low-power-rtl-equiv-bad
 	signoff run signoff/$(BLOCK)_low_power.toml -j $(FLOW_THREADS) --out $(SIGNOFF_LP_OUT) $(SIGNOFF_LP_ARGS)
-	$(LP_MAKE) check-views-timing SIGNOFF_REPORT=$(SIGNOFF_LP_OUT)/report.json
+	$(LP_FINAL_MAKE) check-views-timing SIGNOFF_REPORT=$(SIGNOFF_LP_OUT)/report.json
 
 include low_power/checks.mk

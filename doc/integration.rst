@@ -408,3 +408,32 @@ A top that holds the 1.1 views can take 1.2 by swapping the block's GDS and
 views; its floorplan, supply and clock tree need no change. The register
 that the port budgets count from moved to another one with the same clock
 arrival, so the budgets themselves are unchanged.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new implementation of the 1.2 function with each SRAM macro
+clocked through a clock gate of its own, so that a macro's clock pin toggles
+only in the cycles in which the macro is enabled. It has new masks on every
+layer. The die, the pins with their layers, shapes, places and bus order,
+the supply pins and the routing keep-out are those of release 1.0, so a top
+that holds the 1.0 (or 1.1, 1.2) views can take 2.0 by swapping the block's
+GDS and views. What the top sees change is the following:
+
+=========================  ==================================================================
+item                       release 2.0
+=========================  ==================================================================
+register map, ``ID``       those of 1.2, ``ID`` reads ``0x5EA1_0120``
+views                      in ``handoff/2.0/``, built by ``make low-power-final`` into ``build/low_power/views``
+power                      see ``runs/low_power.rst`` (estimate, from the macros' abstract views); the macro clock pins no longer draw power in cycles without an access
+``clk`` insertion          register mean 341.8 ps at SS and 210.9 ps at FF (1.0: 344.8 and 207.3), midway arrivals on the flow's parasitics; sign-off's ``clock_latency_ns`` goal holds it within 5 ps of 1.0's
+``pclk`` insertion         register mean 133.0 ps at SS and 77.1 ps at FF (1.0: 118.0 and 68.1); this tree is not held to 1.0's, and the APB budgets at 5 ns leave ample room
+Liberty clock arcs         ``clk`` min arc 256.0 to 290.3 ps and max arc 360.6 to 394.7 ps at SS over 0 to 160 ps of transition
+scan chains                eight new chains of 1,792 or 1,793 flops (``build/low_power/6_cts_scan_chains.txt``), the spare flops among them
+spare cells                29 groups placed before the clock tree; the ten near the core registers and the sequencer hold three AO22
+=========================  ==================================================================
+
+The macro clock gates take no scan enable, so the macros get no clock in
+scan shift, as the 1.0 macros got no useful one. The port budgets of the
+plain SDCs count from a register near the mean, as before, and the
+integration figures of the earlier sections are those of release 1.0.

@@ -6,12 +6,17 @@ include = [
 name = "seam_aligner_low_power"
 design = "build/low_power/src/design.json"
 
+# The layout folder under build/: the release layout after the hold ECO, or
+# with -D layout=low_power the routed block that the ECO starts from
+[vars]
+layout = "low_power/final"
+
 # Release 2.0: the 1.2 sources with the macro clock gates that make
 # low-power-sources applies, their synthesis, and a new layout of it
 [files]
 synth = "build/low_power/1_synth.v"
-def = "build/low_power/10_final.def"
-gds = "build/low_power/10_final.gds"
+def = "build/$layout/10_final.def"
+gds = "build/$layout/10_final.gds"
 
 # The macro clock gates drive 25 fF clock pins a few um away, so their slew
 # is held to what the stronger gate gives, well inside the kit's bar.
@@ -52,12 +57,12 @@ max = 2618
 # Each committed hand-off view of 2.0 equals the one just built
 [[rebuilt]]
 committed = "handoff/2.0/seam_aligner.lef"
-built = "build/low_power/views/seam_aligner.lef"
+built = "build/low_power/final/views/seam_aligner.lef"
 
 [[rebuilt]]
 committed = "handoff/2.0/seam_aligner_*.lib"
-built = "build/low_power/views/seam_aligner_*.lib"
+built = "build/low_power/final/views/seam_aligner_*.lib"
 
 [[rebuilt]]
 committed = "handoff/2.0/seam_aligner_*.sdc"
-built = "build/low_power/views/seam_aligner_*.sdc"
+built = "build/low_power/final/views/seam_aligner_*.sdc"
