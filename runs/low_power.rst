@@ -36,3 +36,123 @@ pyramid banks on 5.9% and the reference banks on 4.6%. A clock gate that
 passes the edge only when ``ce_in`` is high leaves 3.55 mW of the 53.81, so
 2.0 should draw about 134.4 - 50.3 = 84.1 mW plus the gates' own power, about
 85 mW (estimate), against the 95 mW goal.
+
+The RTL change
+--------------
+
+``low_power/rtl.patch`` adds ``macro_clock_gate`` (an ICGx8DC with its test
+enable tied low) and puts one in each SRAM wrapper between ``clk`` and the
+macro's clock pin, enabled by the macro's chip enable after the test
+multiplexer. ``make low-power-synth`` gives 57,454 cells against 1.2's
+57,350: the 20 gates, their tie cells and the rest of the difference in the
+mapping around them.
+
+``make low-power-rtl-equiv`` proves the 2.0 synthesis, with each of the 20
+gates made a buffer from its clock, equal to the 1.2 RTL (``EQUIVALENT``,
+21 s); its bad case, one macro's chip enable inverted, fails at that
+macro's ``ce_in``. Without the bypass the proof fails at exactly the 20
+macro clock pins. ``signoff run signoff/seam_aligner_low_power.toml --only
+lock,design,bench,coverage,mutants`` on the 2.0 RTL passed all five groups:
+
+============================  ==================================
+item                          2.0 RTL
+============================  ==================================
+bench                         16 of 16 items, every run passes
+coverage                      99.08% of lines, 98.01% of branches
+mutants                       90% of all (27 of 30), 100% of control (20 of 20)
+``bench_line_cycles``         7,606
+``bench_bist_cycles``         2,618
+============================  ==================================
+
+The three survivors are those of 1.2 (``gain_blend.v`` line 449,
+``engine_row_buffer.v`` line 45, and the enable of
+``g_seam[2].u_slice.u_ref_data_gate`` stuck at 1, a register-bank gate).
+``make reset-x-check`` on the 2.0 sources, with the gate's four-state model,
+shows every control output known 400 cycles after reset.
+
+The implementation
+------------------
+
+The 2.0 stages are those of release 1.0 with the block files of
+``flow/low_power/``:
+
+* The floorplan is 1.0's. It then fixes all 303 signal pins where the routed
+  1.0 DEF has them, with their layers and shapes, and the placement stage
+  places no pins.
+* After global placement, each macro clock gate goes into its macro's
+  channel beside the clock pin, 0.6 um off the macro's edge, and
+  legalisation moves it by a few sites at most.
+* The spare groups of 1.1 are laid out after global placement and
+  legalised with the design, so their flops are stitched into the chains
+  and are sinks of the clock tree like any register. Global placement
+  leaves the end strips of the macro band 44 um wide with logic, so
+  ``spare_sites`` gives such a column a site for each channel width of its
+  logic. 29 groups of 310 cells were kept, and the ten within reach of the
+  core registers or the sequencer hold three AO22.
+* The clock stage builds 1.0's register tree and then holds its insertion
+  to 1.0's: the tree alone came to 314.4 ps of mean arrival at SS on
+  placement estimates, against 346 ps for 1.0, and two delay buffers
+  between the clock port and the root buffer took it to 349.9 ps. The macro
+  branch ends at the gates' clock pins, and its delay chain is set by the
+  arrivals at the macro pins, through the gates.
+* Global routing repairs setup only. Hold is repaired once after detailed
+  routing on the flow's extraction, and then by a scripted ECO stage on
+  sign-off's own extraction of the routed block (below).
+
+The flow's figures, from the stage logs of ``make low-power-final``:
+
+=================================  ================  ==============
+stage                              worst setup       worst hold
+=================================  ================  ==============
+global placement                   +5.3 ps           -
+scan stitching                     0.0 ps            -
+detailed placement                 +42.6 ps          -
+clock tree                         +35.9 ps          -45.9 ps
+global route, setup repaired       +99.3 ps          -55.1 ps
+routed, hold repaired (255 cells)  +91.9 ps          +1.1 ps
+hold ECO on sign-off's parasitics  +89.6 ps          +1.1 ps
+=================================  ================  ==============
+
+Macro lead
+----------
+
+The macro branch's delay buffers give about 17 ps each at SS. With 1.0's aim
+of 50 ps on placement estimates the chain stopped at four buffers, and the
+routed block's clock tree report (``build/low_power/reports/clock_tree.txt``,
+late arrivals on the flow's extraction) reads:
+
+=====================  ===========  ===========  ===========  ===========
+layout                 registers    macro pins   lead at SS   lead at FF
+=====================  ===========  ===========  ===========  ===========
+1.0                    371.2 ps     308.7 ps     +62.5 ps     +33.6 ps
+2.0, four buffers      369.5 ps     297.2 ps     +72.3 ps     +47.2 ps
+2.0, five buffers      368.1 ps     317.8 ps     +50.3 ps     +34.4 ps
+=====================  ===========  ===========  ===========  ===========
+
+Five buffers (an aim of 38 ps) come closer to 60 ps at SS but took 27 ps off
+the worst setup (+64.7 ps against +91.9 ps in the flow), which runs from
+the macros' read data, and leave the FF lead barely above 1.0's. The
+release keeps four. The register mean at SS is 1.7 ps below 1.0's on the
+same extraction.
+
+Hold
+----
+
+The first complete 2.0 layout, with hold repaired only after detailed
+routing on the flow's extraction (255 cells), passed every sign-off check
+that ran but slack: hold at FF missed by 6.3 ps on 54 ends (155 ps in all),
+all of which the flow read as met (+1.1 ps worst). The flow's extraction
+reads hold at FF up to about 7 ps better than sign-off's there. That run
+was stopped once the miss was known, with these checks passed: lock,
+rebuilt, placement, size, structure, design, frozen (pins, pin order and
+outline against 1.0), equiv, lvs, electrical, parasitics, corners,
+crossings, grid, bench and rtl.
+
+The ECO stage ``flow/low_power/stages/11_hold_signoff.tcl`` reads sign-off's
+SS and FF parasitics of the routed block (``signoff run ... --only
+parasitics -D layout=low_power``), repairs hold to 2 ps in the layout and
+shift modes, legalises and routes the new cells alone, fills again and
+writes the release layout to ``build/low_power/final``. It added 116 cells.
+``scripts/hold_cells.tcl`` counts 432 hold cells on the release layout (316
+before the ECO), 52 of them on macro inputs, against 707 and 427 in release
+1.0. None of the ECO's cells went to a macro input.
