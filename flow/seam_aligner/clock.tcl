@@ -192,3 +192,59 @@ for {set pass 0} {$pass < 5} {incr pass} {
         set delays [lrange $delays 0 end-1]
     }
 }
+
+# Register tree trim
+# The macro branch's feed and chain load the clock port's net and move the
+# registers' mean again, by several ps, and one delay buffer is a step of
+# about 17 ps. The root chain then takes the length and buffer size, among a
+# few, that bring the mean nearest the aim. The macro lead changes by the
+# same amount.
+proc set_root_chain {count master_name} {
+    global block port_net root_buffer root_delays root_x root_y
+    while {[llength $root_delays] > $count} {
+        set delay [lindex $root_delays end]
+        set output [[$delay findITerm Y] getNet]
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $output
+        set root_delays [lrange $root_delays 0 end-1]
+    }
+    while {[llength $root_delays] < $count} {
+        set name register_clock_delay_[llength $root_delays]
+        set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+        set output [odb::dbNet_create $block ${name}_net]
+        $output setSigType CLOCK
+        [$delay findITerm Y] connect $output
+        $delay setLocation $root_x $root_y
+        $delay setPlacementStatus PLACED
+        lappend root_delays $delay
+    }
+    set net $port_net
+    foreach delay $root_delays {
+        $delay swapMaster [[ord::get_db] findMaster $master_name]
+        [$delay findITerm A] connect $net
+        set net [[$delay findITerm Y] getNet]
+    }
+    [$root_buffer findITerm A] connect $net
+    global_connect
+    estimate_parasitics -placement
+    mean_clock_arrival clk slow
+}
+
+if {[info exists register_insertion] && [llength $root_delays] > 0} {
+    set chain_length [llength $root_delays]
+    set best ""
+    foreach count [list $chain_length [expr {$chain_length + 1}]] {
+        foreach master_name {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L} {
+            set mean [set_root_chain $count $master_name]
+            puts [format "clock: %d %s at the root, registers at %.1f ps" $count $master_name $mean]
+            set miss [expr {abs($mean - $register_insertion)}]
+            if {$best eq "" || $miss < [lindex $best 0]} {
+                set best [list $miss $count $master_name]
+            }
+        }
+    }
+    lassign $best miss count master_name
+    set mean [set_root_chain $count $master_name]
+    puts [format "clock: register tree trimmed to %.1f ps with %d %s at the root, aimed at %.1f" \
+              $mean $count $master_name $register_insertion]
+}
