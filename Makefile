@@ -1384,6 +1384,13 @@ $(LP_FINAL)/10_final.odb: $(LP_DIR)/.11_hold_signoff.inputs
 	$(LP_ENV) ECO_PARASITICS_DIR=$(LP_PARASITICS)/parasitics $(PNR) -log $(LP_DIR)/logs/11_hold_signoff.log \
 	  flow/low_power/stages/11_hold_signoff.tcl > /dev/null || { tail -20 $(LP_DIR)/logs/11_hold_signoff.log; exit 1; }
 
+# The sub-makes below take the database as built, so the GDS is merged here.
+ifneq ($(BUILD_DIR),$(LP_FINAL))
+$(LP_FINAL)/10_final.gds: $(LP_FINAL)/10_final.odb flow/lib/merge_gds.py
+	$(PYTHON_EXE) flow/lib/merge_gds.py --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --def $(LP_FINAL)/10_final.def --out $@ --lef $(CELL_LEF) --gds $(CELL_GDS)
+endif
+
 # Generic targets run on the 2.0 layout in a make of their own, with the 2.0
 # databases taken as built, so that the 1.0 stage rules never touch them:
 # the stitched placement in build/low_power, the release layout in its final
@@ -1397,8 +1404,8 @@ low-power-place: $(LP_DIR)/4_scan.odb
 low-power-cts: $(LP_DIR)/6_cts.odb
 low-power-route: $(LP_DIR)/8_detail_route.odb
 
-low-power-final: $(LP_FINAL)/10_final.odb
-	$(LP_FINAL_MAKE) final views
+low-power-final: $(LP_FINAL)/10_final.gds
+	$(LP_FINAL_MAKE) views
 	CLOCK_DEF=$(LP_FINAL)/10_final.def SPEF_SLOW=$(LP_FINAL)/final.spef SPEF_FAST=$(LP_FINAL)/final.spef \
 	  $(call run_layout_script,scripts/report_clock_tree.tcl) > $(LP_DIR)/reports/clock_tree.txt
 	@grep "^slow\|^fast" $(LP_DIR)/reports/clock_tree.txt

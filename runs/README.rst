@@ -28,6 +28,8 @@ ECO 1.2, partial       13e383d  sign-off   +75.9     0         +1.0       -     
 DRC 1.2, three draws   13e383d  drc        -         -         -          -         0           seeds 3, 4, 15; with the default draw every window of the change
 release 1.2, first     7f44112  sign-off   -         -         -          -         -           fresh clone; failed frozen (M1) and parasitics, stopped
 release 1.2            3b88730  sign-off   +75.9     0         +1.0       0         0           same clone pulled; FAIL on frozen layer/M1 only (tool row)
+2.0, first sign-off    72dd35a  sign-off   -         -         -6.3       0         not run     hold at FF missed on 54 ends; stopped after slack
+2.0, hold ECO          667a83d  sign-off   +83.3     0         +2.1       0         0           FAIL goals (insertion 343.4 ps) and record; 83.7 mW
 =====================  =======  =========  ========  ========  =========  ========  ==========  ===============================================
 
 Sign-off 2 missed only in shift mode (``scan_out[7]`` under a crossing bound);
@@ -42,7 +44,7 @@ Records: ``first_synthesis.rst``, ``flow_bringup.rst``, ``signoff_1.rst``,
 ``signoff_2.rst``, ``drc_v0_m1.rst``, ``signoff_3.rst``, ``signoff_4.rst``,
 ``drc_sample.rst``, ``rtl_freeze.rst``, ``closure.rst``, ``release_1.0.rst``.
 
-The 1.2 rows are described in ``eco_gain_hold.rst``. The partial run is
+The 2.0 rows are described in ``low_power.rst``. The 1.2 rows are described in ``eco_gain_hold.rst``. The partial run is
 ``--only frozen,goals,rebuilt,lvs,slack,electrical,clocks,structure`` on the
 layout of ``13e383d``, whose GDS equals the release's on every layer.
 
