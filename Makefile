@@ -280,20 +280,28 @@ ci:
 	$(MAKE) --no-print-directory low-power-ci
 	@echo "ci: passed in $$(($$(date +%s) - $(CI_START))) s"
 
-# Every release is built and judged in turn, each sign-off run in a folder
-# of its own, and a failure in one doesn't stop the others: release 1.0,
-# release 2.0, which needs only the 1.0 database, then 1.1 and 1.2, each
-# built on the one before. The verdicts are listed at the end.
+# Every release is built and judged, each sign-off run in a folder of its
+# own, and a failure in one doesn't stop the others. Release 1.0 is built
+# first. Release 2.0 needs only its database, so its checks and sign-off run
+# beside those of 1.0, 1.1 and 1.2, each built on the one before, with the
+# 2.0 output in build/signoff-low-power.log. The verdicts are listed at the
+# end.
 SIGNOFF_OUT ?= build/signoff/$(BLOCK)
 SIGNOFF_RELEASES = signoff-base:$(SIGNOFF_OUT) signoff-low-power:$(SIGNOFF_LP_OUT) \
 	signoff-hold:$(SIGNOFF_HOLD_OUT) signoff-gain:$(SIGNOFF_GAIN_OUT)
 
 .PHONY: signoff-base
 signoff:
+	$(MAKE) --no-print-directory final
 	@failed=""; \
-	for release in $(SIGNOFF_RELEASES); do \
-	  $(MAKE) --no-print-directory $${release%%:*} || failed="$$failed $${release%%:*}"; \
+	( $(MAKE) --no-print-directory signoff-low-power > build/signoff-low-power.log 2>&1; \
+	  echo $$? > build/signoff-low-power.status ) & \
+	for target in signoff-base signoff-hold signoff-gain; do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
+	wait; \
+	tail -3 build/signoff-low-power.log; \
+	[ "$$(cat build/signoff-low-power.status)" = 0 ] || failed="$$failed signoff-low-power"; \
 	for release in $(SIGNOFF_RELEASES); do \
 	  report=$${release#*:}/report.json; \
 	  if [ -f $$report ]; then \

@@ -94,7 +94,13 @@ The 2.0 stages are those of release 1.0 with the block files of
   placement estimates, against 346 ps for 1.0, and two delay buffers
   between the clock port and the root buffer took it to 349.9 ps. The macro
   branch ends at the gates' clock pins, and its delay chain is set by the
-  arrivals at the macro pins, through the gates.
+  arrivals at the macro pins, through the gates. The branch's feed and
+  chain on the clock port's net then moved the registers' mean to 343.0 ps,
+  and sign-off read 343.4 ps of insertion on that layout, under the goal's
+  344.5. A last step therefore tries root chains of two and three buffers
+  of six sizes after the branch is built and keeps the one nearest the aim
+  of 349.0 ps (three BUFx6f, 350.8 ps); one BUFx2 is a step of about 17
+  ps, too coarse for the 10 ps window.
 * Global routing repairs setup only. Hold is repaired once after detailed
   routing on the flow's extraction, and then by a scripted ECO stage on
   sign-off's own extraction of the routed block (below).

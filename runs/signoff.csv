@@ -47,3 +47,19 @@ seam_aligner_hold,setup_slack_ns,0.07579
 seam_aligner_hold,synth_cells,58358
 seam_aligner_hold,timed_endpoints,91345
 seam_aligner_hold,wire_length_um,657874
+seam_aligner_low_power,bench_bist_cycles,2618
+seam_aligner_low_power,bench_line_cycles,7606
+seam_aligner_low_power,cell_area_um2,10600.2
+seam_aligner_low_power,core_area_um2,53719.9
+seam_aligner_low_power,die_area_um2,55862.5
+seam_aligner_low_power,excepted_endpoints,5837
+seam_aligner_low_power,exceptions,26
+seam_aligner_low_power,hold_slack_ns,0.002065
+seam_aligner_low_power,max_delays_ns,1
+seam_aligner_low_power,multicycles,15
+seam_aligner_low_power,period_ns,1
+seam_aligner_low_power,power_mw,83.511
+seam_aligner_low_power,setup_slack_ns,0.075573
+seam_aligner_low_power,synth_cells,57434
+seam_aligner_low_power,timed_endpoints,91417
+seam_aligner_low_power,wire_length_um,640266
