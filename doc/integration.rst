@@ -425,10 +425,10 @@ item                       release 2.0
 =========================  ==================================================================
 register map, ``ID``       those of 1.2, ``ID`` reads ``0x5EA1_0120``
 views                      in ``handoff/2.0/``, built by ``make low-power-final`` into ``build/low_power/views``
-power                      see ``runs/low_power.rst`` (estimate, from the macros' abstract views); the macro clock pins no longer draw power in cycles without an access
-``clk`` insertion          register mean 341.8 ps at SS and 210.9 ps at FF (1.0: 344.8 and 207.3), midway arrivals on the flow's parasitics; sign-off's ``clock_latency_ns`` goal holds it within 5 ps of 1.0's
-``pclk`` insertion         register mean 133.0 ps at SS and 77.1 ps at FF (1.0: 118.0 and 68.1); this tree is not held to 1.0's, and the APB budgets at 5 ns leave ample room
-Liberty clock arcs         ``clk`` min arc 256.0 to 290.3 ps and max arc 360.6 to 394.7 ps at SS over 0 to 160 ps of transition
+power                      83.5 mW on the workload at TT against 134.4 mW (estimate, from the macros' abstract views); the macro clock pins no longer draw power in cycles without an access
+``clk`` insertion          register mean 347.1 ps at SS and 214.4 ps at FF (1.0: 344.8 and 207.3), midway arrivals on the flow's parasitics; sign-off reads 349.5 ps at SS, as for 1.0, and its ``clock_latency_ns`` goal holds it within 5 ps of 1.0's
+``pclk`` insertion         register mean 133.6 ps at SS and 77.5 ps at FF (1.0: 118.0 and 68.1); this tree is not held to 1.0's, and the APB budgets at 5 ns leave ample room
+Liberty clock arcs         ``clk`` min arc 257.3 to 291.5 ps and max arc 363.6 to 395.8 ps at SS, 156.9 to 172.1 ps and 224.9 to 239.3 ps at FF, over 0 to 160 ps of transition
 scan chains                eight new chains of 1,792 or 1,793 flops (``build/low_power/6_cts_scan_chains.txt``), the spare flops among them
 spare cells                29 groups placed before the clock tree; the ten near the core registers and the sequencer hold three AO22
 =========================  ==================================================================

@@ -127,13 +127,14 @@ of 50 ps on placement estimates the chain stopped at four buffers, and the
 routed block's clock tree report (``build/low_power/reports/clock_tree.txt``,
 late arrivals on the flow's extraction) reads:
 
-=====================  ===========  ===========  ===========  ===========
-layout                 registers    macro pins   lead at SS   lead at FF
-=====================  ===========  ===========  ===========  ===========
-1.0                    371.2 ps     308.7 ps     +62.5 ps     +33.6 ps
-2.0, four buffers      369.5 ps     297.2 ps     +72.3 ps     +47.2 ps
-2.0, five buffers      368.1 ps     317.8 ps     +50.3 ps     +34.4 ps
-=====================  ===========  ===========  ===========  ===========
+=======================  ===========  ===========  ===========  ===========
+layout                   registers    macro pins   lead at SS   lead at FF
+=======================  ===========  ===========  ===========  ===========
+1.0                      371.2 ps     308.7 ps     +62.5 ps     +33.6 ps
+2.0, four buffers        369.5 ps     297.2 ps     +72.3 ps     +47.2 ps
+2.0, five buffers        368.1 ps     317.8 ps     +50.3 ps     +34.4 ps
+2.0 release, trimmed     374.7 ps     302.4 ps     +72.3 ps     +47.3 ps
+=======================  ===========  ===========  ===========  ===========
 
 Five buffers (an aim of 38 ps) come closer to 60 ps at SS but took 27 ps off
 the worst setup (+64.7 ps against +91.9 ps in the flow), which runs from
@@ -162,3 +163,103 @@ writes the release layout to ``build/low_power/final``. It added 116 cells.
 ``scripts/hold_cells.tcl`` counts 432 hold cells on the release layout (316
 before the ECO), 52 of them on macro inputs, against 707 and 427 in release
 1.0. None of the ECO's cells went to a macro input.
+
+Sign-off
+--------
+
+The second 2.0 layout (commit ``667a83d``, with the hold ECO) gave
+``SIGNOFF FAIL seam_aligner_low_power: 29 passed; failed: goals, record``:
+every check passed but the insertion goal, 343.4 ps against at least 344.5,
+and the record, which had no row yet. The root chain trim (``f7bc42e``)
+brought the insertion to 349.5 ps. A run on that layout failed lvs, because
+the release GDS had not been merged again after the ECO (the sub-make took
+the database as built); the GDS is now merged in the main make
+(``7f7b71f``). On that layout, ``make signoff-low-power
+SIGNOFF_LP_ARGS=--record`` ran the project's checks and then sign-off:
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed        pins, pin_order, outline: 0 changes
+   PASS  slack        54 of 54 items passed
+   PASS  clocks       24 of 24 items passed      clock slew at TT 30.6 ps (at most 35)
+   PASS  goals        10 of 10 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed        0 judged markers in 116 of 578 windows
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS seam_aligner_low_power: 30 passed; not applicable: antenna, levels, faults, record
+
+The project's checks before it: the routed floorplan (52.8% utilization,
+aspect 2.00, chains of 1,792 and 1,793 flops), the LEF abstract, the
+test-logic check with the macro clock rule (20 gates, 20 pass) and its bad
+case, SLVT 12.3%, scan shift on the routed netlist (8 chains, 14,338 flops),
+the reset check, and the proof against 1.2 with its bad case. The SDC
+read-back after it agreed within 2 ps in all six modes and corners (the
+largest difference +1.03 ps, setup in func at FF).
+
+Power
+-----
+
+On the workload at TT (estimates; sign-off's power check, per-instance
+figures from ``scripts/macro_clock_power.py``):
+
+========================  ============  ============
+component                 1.2           2.0
+========================  ============  ============
+total                     134.38 mW     83.51 mW
+macros                    113.90 mW     63.65 mW
+macro clock pins          53.81 mW      3.56 mW
+internal                  66.96 mW      16.37 mW
+switching                 7.19 mW       6.92 mW
+leakage                   2.73 mW       2.72 mW
+clock network             5.75 mW       5.20 mW
+sequential                9.57 mW       9.59 mW
+combinational             5.16 mW       5.08 mW
+========================  ============  ============
+
+The saving, 50.9 mW, is what the measurement above foresaw (50.3 mW); the
+gates themselves draw about 2 uW each. IR drop fell from 2.71% to 1.46%
+(10.2 mV).
+
+Timing
+------
+
+Worst slack by mode and corner, in ps, from sign-off:
+
+=========  ================================  ==========================
+mode       setup SS / TT / FF                hold SS / TT / FF
+=========  ================================  ==========================
+func 1.2   +75.9 / +154.3 / +197.2           +13.3 / +6.5 / +1.0
+func 2.0   +75.6 / +152.0 / +194.1           +12.6 / +6.7 / +2.1
+shift 2.0  +4,607.7 / +4,698.8 / +4,748.5    +12.6 / +6.7 / +2.1
+bist 2.0   +75.6 / +152.0 / +194.1           +12.6 / +6.7 / +2.1
+=========  ================================  ==========================
+
+The worst paths at SS are ``u_engine/g_lane[3].u_lane/gradient_x[1]`` to
+``u_engine/u_accumulator/product_xy_7[66]`` (+75.6 ps) and ``rx_valid`` to
+``u_receiver/in_valid_q`` (+75.8 ps), then a solver stage (+81.2 ps). At FF
+the narrowest hold ends are lane and sequencer registers at +2.1 ps. The
+register insertion at SS is 349.5 ps (1.0: 349.5 ps), the clock skew
+33.1 ps and the worst clock slew at TT 30.6 ps (1.0: 28.2 ps). SLVT is
+12.3% of the cells, and the block has 57,434 cells at synthesis and 63,973
+placed.
+
+The shift report
+----------------
+
+The flow's own report read -2,108.7 ps of setup in shift on 1.2, where
+sign-off reads +4,622.8 ps. The timer's SDC reader adds to the constraints
+already set: each mode sets clocks, delays, loads and derates again, but an
+earlier mode's case analysis and exceptions stay. Read after the layout
+mode, shift kept the 1,000 ps bounds on ``rst_n`` and ``presetn`` while
+taking its own 2,500 ps input budget on them, which gave the -2,108.7 ps
+path from ``rst_n`` to ``u_core_reset/stage1_q``. Sign-off reads each mode
+alone, and there that path is an ordinary 10 ns path with +7,180 ps. The
+flow now takes the case analysis and exceptions back before it reads a mode
+(``take_back_constraints`` in ``flow/lib/checks.tcl``): in the 1.1 and 1.2
+reports always, and in every 2.0 stage. On the rebuilt 1.2 layout the
+report reads +4,630.4 ps at SS and +4,758.6 ps at FF (sign-off +4,622.8 and
++4,751.6; the rest is the flow's extraction), and the 1.1 and 1.2 layouts
+are byte for byte those of their releases. The 1.0 stages still read the
+stacked constraints in their hold repair, which can't be changed without a
+new 1.0 layout.
