@@ -468,3 +468,24 @@ run and the 54 lines of case ``gain_held``. Every run passes, and so does
 the assertion that holds the loop turnaround to 40 cycles. The three surviving mutants are of the kinds that the section
 "What the testbench cannot see" lists: the write data clock gate of a slice,
 the blend unit's busy term, and the stale end of a reference row buffer.
+
+Release 2.0
+-----------
+
+Release 2.0 clocks each macro through a clock gate of its own and leaves
+the function of 1.2 as it was, so the 1.2 testbench, model and vectors are
+used unchanged. The gate passes an edge only while the macro's chip enable
+is high, and the macro model does nothing on an edge with ``ce_in`` low, so
+each run sees the same reads and writes. Runs ``bist`` and ``bist_fault``
+reach every macro through its gate, at RTL and at gate level, and the other
+runs access the banks as before. The gate's four-state model
+(``low_power/cells/macro_clock_gate_cells.v``) serves the reset check.
+
+The sign-off run ``seam_aligner_low_power`` of the 2.0 sources gives the
+1.2 figures: ``bench_line_cycles`` 7,606, ``bench_bist_cycles`` 2,618,
+99.08% of lines and 98.01% of branches, 27 of 30 mutants caught with the
+same three survivors, 20 of 20 control mutants, and every run on the 2.0
+netlist at gate level (24 of 24 items of gatesim). ``make
+low-power-rtl-equiv`` proves the 2.0 synthesis equal to the 1.2 RTL with
+each macro gate made a buffer, which leaves the macro clock pins as the
+only difference.
