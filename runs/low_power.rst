@@ -139,8 +139,25 @@ layout                   registers    macro pins   lead at SS   lead at FF
 Five buffers (an aim of 38 ps) come closer to 60 ps at SS but took 27 ps off
 the worst setup (+64.7 ps against +91.9 ps in the flow), which runs from
 the macros' read data, and leave the FF lead barely above 1.0's. The
-release keeps four. The register mean at SS is 1.7 ps below 1.0's on the
-same extraction.
+release keeps four. ``make closure-timing`` on the release layout, on
+sign-off's extraction and with midway arrivals as in ``runs/closure.rst``,
+gives each macro's lead:
+
+================  ==============================  ==============================
+lead              1.0                             2.0
+================  ==============================  ==============================
+SS                +47.4 to +69.4, mean +57.1      +59.7 to +72.7, mean +66.5
+FF                +24.1 to +39.9, mean +31.0      +38.6 to +48.6, mean +44.2
+spread, SS / FF   21.9 / 15.8 ps                  13.0 / 10.0 ps
+================  ==============================  ==============================
+
+Every macro is within 60 +/- 20 ps at SS, and every one leads at FF by
+more than 1.0's mean. Hold into the macros is +1.1 ps at the narrowest
+(``g_seam[0].u_slice/u_even``), setup into them +557.4 ps and out of them
++708.6 ps at SS (estimates). Each gate stands within 2 um of its macro's
+edge (``g_seam[2].u_slice/u_even``'s at x 171.9 um, the macro's edge at
+173.8 um). The report's cross-check reads sign-off's worst setup at SS
+within 1.6 ps on sign-off's parasitics and 6.1 ps lower on the flow's.
 
 Hold
 ----
