@@ -280,3 +280,28 @@ report reads +4,630.4 ps at SS and +4,758.6 ps at FF (sign-off +4,622.8 and
 are byte for byte those of their releases. The 1.0 stages still read the
 stacked constraints in their hold repair, which can't be changed without a
 new 1.0 layout.
+
+DRC
+---
+
+Sign-off's deck runs on a draw of about 116 of the die's 578 windows. On the
+release layout, the default draw of the recorded run and ``signoff run
+signoff/seam_aligner_low_power.toml --only drc --seed N`` for seeds 1 to 5
+each found 0 judged markers (the stock markers that every block shows, 60,000
+to 63,000 a draw in 13 or 14 rules, are not judged). ``scripts/eco_windows.py
+--def build/low_power/final/10_final.def --start build/seam_aligner/10_final.def``
+with the six draws counts what they saw together:
+
+.. code-block:: text
+
+   windows holding cells that build/low_power/final/10_final.def adds to build/seam_aligner/10_final.def: 393 of 578
+   draw windows_drawn target_windows_seen
+   build/signoff/seam_aligner_low_power 115 115
+   build/signoff/lp-drc-seed1 116 116
+   ...
+   build/signoff/lp-drc-seed5 116 116
+   seen by the draws together: 291 of 393
+
+So 291 windows were checked, 50% of the die and 74% of the 393 windows that
+hold a cell not in 1.0's layout. The rest, most of the die's two eastern
+columns of windows among them, is unchecked.
