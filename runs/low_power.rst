@@ -305,3 +305,22 @@ with the six draws counts what they saw together:
 So 291 windows were checked, 50% of the die and 74% of the 393 windows that
 hold a cell not in 1.0's layout. The rest, most of the die's two eastern
 columns of windows among them, is unchecked.
+
+Failed or unchecked
+-------------------
+
+* Two 2.0 sign-off runs failed before the release layout: hold at FF on the
+  first (the flow's extraction), the insertion goal and the missing record
+  on the second. A third run was stopped when lvs found the GDS older than
+  the database.
+* The macro lead at SS averages +66.5 ps, above the plan's about 60 ps,
+  because the branch's delay buffers come in steps of about 17 ps.
+* The ``pclk`` tree's insertion is not held to 1.0's: 133.6 ps at SS in the
+  plain SDC's header against 118.0 ps.
+* DRC saw 291 of the die's 578 windows in six draws; the rest is unchecked.
+* The macros' power and timing rest on the abstract fakeram views, so the
+  power, the IR drop and the macro paths are estimates.
+* The proof against 1.2 bypasses the gates; that the gate leaves the
+  function unchanged rests on the macro model ignoring an edge with
+  ``ce_in`` low, which the bench and gate-level runs exercise but no proof
+  covers.
