@@ -33,6 +33,7 @@ release 1.2            3b88730  sign-off   +75.9     0         +1.0       0     
 2.0, recorded          7f7b71f  sign-off   +75.6     0         +2.1       0         0           PASS with --record; 83.5 mW, insertion 349.5 ps
 DRC 2.0, five seeds    7f7b71f  drc        -         -         -          -         0           seeds 1 to 5 on the recorded layout, 50% of the die with the default
 release 2.0            ab80e3e  sign-off   +75.6     0         +2.1       0         0           fresh clone, --release; PASS, 31 passed, record 18 of 18
+release run, all four  ab80e3e  sign-off   -         -         -          -         0           1.0, 1.1 and 2.0 PASS; 1.2 FAIL on frozen layer/M1 only (tool row)
 =====================  =======  =========  ========  ========  =========  ========  ==========  ===============================================
 
 Sign-off 2 missed only in shift mode (``scan_out[7]`` under a crossing bound);
