@@ -13,12 +13,25 @@ if {$mode ni {func shift bist layout}} {
     error "seam_aligner.sdc: unknown mode $mode"
 }
 
+# Core clock period in ps: 1,000 (1.0 GHz) unless the mode's variables or
+# the environment give CLK_PERIOD_PS (the 1.2 GHz speed grade gives 833).
+# Every bound below that is one core period follows it.
+set core_period 1000
+if {[info exists ::CLK_PERIOD_PS]} {
+    set core_period $::CLK_PERIOD_PS
+} elseif {[info exists ::env(CLK_PERIOD_PS)]} {
+    set core_period $::env(CLK_PERIOD_PS)
+}
+if {![string is double -strict $core_period] || $core_period <= 0} {
+    error "seam_aligner.sdc: CLK_PERIOD_PS must be a positive number of ps, not '$core_period'"
+}
+
 # Clocks
 if {$mode eq "shift"} {
     set clk_period 10000
     set pclk_period 10000
 } else {
-    set clk_period 1000
+    set clk_period $core_period
     set pclk_period 5000
 }
 
@@ -157,13 +170,13 @@ if {$mode eq "shift"} {
     set_input_delay {*}$pclk_outside 0 [get_ports presetn]
 
     # The core reset pin is asynchronous and reaches only the first stage of its synchronizer.
-    set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to [get_cells u_core_reset/stage1_q*]
+    set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n] -to [get_cells u_core_reset/stage1_q*]
 
     # The pin may change at any time, so its synchronizer has no hold check.
     set_false_path -hold -from [get_ports rst_n] -to [get_cells u_core_reset/stage1_q*]
 
     # The APB reset pin is asynchronous and reaches only the first stage of its synchronizer.
-    set_max_delay 1000 -ignore_clock_latency -from [get_ports presetn] -to [get_cells u_apb_reset/stage1_q*]
+    set_max_delay $core_period -ignore_clock_latency -from [get_ports presetn] -to [get_cells u_apb_reset/stage1_q*]
 
     # The pin may change at any time, so its synchronizer has no hold check.
     set_false_path -hold -from [get_ports presetn] -to [get_cells u_apb_reset/stage1_q*]
@@ -177,28 +190,28 @@ if {$mode eq "shift"} {
 if {$mode ne "shift"} {
 
     # The APB request level enters the core through a two-flop synchronizer.
-    set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_cells u_regs/u_request_sync/stage1_q*]
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_cells u_regs/u_request_sync/stage1_q*]
 
     # Address, direction and write data stay unchanged while the request is high, and the core reads them only after its synchronizer.
-    set_max_delay 1000 -ignore_clock_latency -from [get_cells u_apb/request_*_q*] -to [get_clocks clk]
+    set_max_delay $core_period -ignore_clock_latency -from [get_cells u_apb/request_*_q*] -to [get_clocks clk]
 
     # The acknowledge level returns to pclk through a two-flop synchronizer.
-    set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_cells u_apb/u_ack_sync/stage1_q*]
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_cells u_apb/u_ack_sync/stage1_q*]
 
     # Read data and error stay unchanged while the acknowledge is high, and the bridge reads them only after its synchronizer.
-    set_max_delay 1000 -ignore_clock_latency -from [get_cells {u_regs/ack_rdata_q* u_regs/ack_error_q*}] -to [get_clocks pclk]
+    set_max_delay $core_period -ignore_clock_latency -from [get_cells {u_regs/ack_rdata_q* u_regs/ack_error_q*}] -to [get_clocks pclk]
 
     # The core's in-reset flag reaches pclk through a two-flop synchronizer.
-    set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_cells u_apb/u_in_reset_sync/stage1_q*]
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_cells u_apb/u_in_reset_sync/stage1_q*]
 
     # The BIST request level enters the core through a two-flop synchronizer.
-    set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_cells u_bist/u_request_sync/stage1_q*]
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_cells u_bist/u_request_sync/stage1_q*]
 
     # The BIST acknowledge level returns to pclk through a two-flop synchronizer.
-    set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_cells u_apb/u_bist_ack_sync/stage1_q*]
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_cells u_apb/u_bist_ack_sync/stage1_q*]
 
     # The BIST result stays unchanged while the BIST acknowledge is high, and the bridge reads it only after its synchronizer.
-    set_max_delay 1000 -ignore_clock_latency -from [get_cells u_bist/bist_result*] -to [get_clocks pclk]
+    set_max_delay $core_period -ignore_clock_latency -from [get_cells u_bist/bist_result*] -to [get_clocks pclk]
 }
 
 # The functional crossings carry no scan data, so shift, which times the

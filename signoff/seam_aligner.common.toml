@@ -1,18 +1,6 @@
-# Modes, macros, scan, latches and crossings of seam_aligner, shared by the
-# release 1.0 and seam hold configurations
-
-# Modes: the functional paths, scan shift, and the BIST paths through the test multiplexers
-[[mode]]
-name = "func"
-sdc = ["constraints/seam_aligner.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/seam_aligner.sdc"]
-
-[[mode]]
-name = "bist"
-sdc = ["constraints/seam_aligner.sdc"]
+# Macros, scan, latches and crossings of seam_aligner, shared by every
+# release's configuration. Each configuration defines its own modes, since
+# a mode can't be defined twice and the speed grade times another period.
 
 # The kit's macro models OR a write into the old word, so the project's own models stand in
 [[macro]]

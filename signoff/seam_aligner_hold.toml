@@ -267,3 +267,17 @@ built = "build/seam_hold/views/seam_aligner_*.lib"
 [[rebuilt]]
 committed = "handoff/1.1/seam_aligner_*.sdc"
 built = "build/seam_hold/views/seam_aligner_*.sdc"
+
+# Modes: the functional paths, scan shift, and the BIST paths through the
+# test multiplexers, with the core clock at the constraints' default of 1.0 GHz
+[[mode]]
+name = "func"
+sdc = ["constraints/seam_aligner.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/seam_aligner.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/seam_aligner.sdc"]
