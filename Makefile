@@ -1453,4 +1453,117 @@ signoff-low-power: low-power-final
 	signoff run signoff/$(BLOCK)_low_power.toml -j $(FLOW_THREADS) --out $(SIGNOFF_LP_OUT) $(SIGNOFF_LP_ARGS)
 	$(LP_FINAL_MAKE) check-views-timing SIGNOFF_REPORT=$(SIGNOFF_LP_OUT)/report.json
 
+# Release 3.0, the 1.2 GHz speed grade
+# speed_grade/rtl.patch and design.patch apply after the 2.0 patches to a
+# copy under build/speed_grade/src, and the cell models of 2.0 join it. Every
+# step of 3.0 reads the constraints with the core period of 833 ps.
+SG_DIR := build/speed_grade
+SG_SRC := $(SG_DIR)/src
+SG_PERIOD_PS := 833
+SG_PATCHES := $(sort $(wildcard speed_grade/*.patch))
+SG_CELLS := $(sort $(wildcard speed_grade/cells/*.v))
+SG_RTL_FILES = $(sort $(wildcard $(SG_SRC)/rtl/*.v))
+
+.PHONY: speed-grade-sources speed-grade-synth speed-grade-measure
+
+$(SG_SRC)/.inputs: FORCE
+	@mkdir -p $(SG_SRC)
+	@find $(HOLD_COPIED) -type f | LC_ALL=C sort | xargs sha256sum | \
+	  cat - $(HOLD_PATCHES) $(GAIN_PATCHES) $(LP_PATCHES) $(LP_CELLS) $(SG_PATCHES) $(SG_CELLS) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SG_SRC)/.done: $(SG_SRC)/.inputs
+	find $(SG_SRC) -mindepth 1 -maxdepth 1 ! -name .inputs -exec rm -rf {} +
+	mkdir -p $(SG_SRC)/tests
+	cp -r rtl tb model design.json $(SG_SRC)/
+	cp -r tests/cases $(SG_SRC)/tests/
+	for patch in $(HOLD_PATCHES) $(GAIN_PATCHES) $(LP_PATCHES) $(SG_PATCHES); do \
+	  patch -d $(SG_SRC) -p1 --quiet --no-backup-if-mismatch --forward < $$patch || exit 1; \
+	done
+	cp $(LP_CELLS) $(SG_CELLS) $(SG_SRC)/tb/cells/
+	touch $@
+
+speed-grade-sources: $(SG_SRC)/.done
+
+$(SG_DIR)/.1_synth.inputs: $(SG_SRC)/.done FORCE
+	@mkdir -p $(SG_DIR)/logs $(SG_DIR)/reports
+	@{ sha256sum $(SG_RTL_FILES) tools/synth.tcl $(SDC_FILE); echo $(SG_PERIOD_PS); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SG_DIR)/1_synth.v: $(SG_DIR)/.1_synth.inputs
+	CLK_PERIOD_PS=$(SG_PERIOD_PS) $(call run_synth,$(SG_DIR),$(SG_RTL_FILES))
+
+speed-grade-synth: $(SG_DIR)/1_synth.v
+
+# Layout stages of 3.0, from the 3.0 netlist, with the block files of
+# flow/speed_grade/ and the stage scripts of 2.0 and 1.0 where they serve
+SG_FLOW_SCRIPTS := $(FLOW_SCRIPTS) $(sort $(wildcard flow/low_power/*.tcl flow/speed_grade/*.tcl flow/eco/eco_spares.tcl))
+SG_ENV = CLK_PERIOD_PS=$(SG_PERIOD_PS) FLOW_BLOCK=speed_grade FLOW_BASE_DEF=$(LP_BASE)/10_final.def
+
+# $(1) build folder, $(2) stage, $(3) the file it starts from, $(4) its script
+define sg_stage
+$(1)/.$(2).inputs: $(1)/$(3) FORCE
+	@mkdir -p $(1)/logs $(1)/reports
+	@{ sha256sum $(1)/$(3) $(4) $$(SG_FLOW_SCRIPTS) $$(SDC_FILE); echo $$(SG_PERIOD_PS); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(1)/$(2).odb: $(1)/.$(2).inputs
+	$$(SG_ENV) BUILD_DIR=$(1) NETLIST=$(1)/1_synth.v $$(PNR) -log $(1)/logs/$(2).log $(4) > /dev/null \
+	  || { tail -20 $(1)/logs/$(2).log; exit 1; }
+endef
+
+# Measurement before the RTL change: the 2.0 sources synthesised and placed
+# with the grade's constraints, and the setup endpoints under +100 ps at SS
+SG_MEASURE := $(SG_DIR)/measure
+
+$(SG_MEASURE)/.1_synth.inputs: $(LP_SRC)/.done FORCE
+	@mkdir -p $(SG_MEASURE)/logs $(SG_MEASURE)/reports
+	@{ sha256sum $(LP_RTL_FILES) tools/synth.tcl $(SDC_FILE); echo $(SG_PERIOD_PS); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SG_MEASURE)/1_synth.v: $(SG_MEASURE)/.1_synth.inputs
+	CLK_PERIOD_PS=$(SG_PERIOD_PS) $(call run_synth,$(SG_MEASURE),$(LP_RTL_FILES))
+
+$(eval $(call sg_stage,$(SG_MEASURE),2_floorplan,1_synth.v,flow/stages/2_floorplan.tcl))
+$(eval $(call sg_stage,$(SG_MEASURE),3_place,2_floorplan.odb,flow/low_power/stages/3_place.tcl))
+$(SG_MEASURE)/.2_floorplan.inputs: $(LP_BASE)/10_final.odb
+
+# $(1) build folder: the endpoint list and its table by unit
+define sg_endpoints
+	$(SG_ENV) BUILD_DIR=$(1) ENDPOINT_STAGE=3_place ENDPOINT_SLACK_PS=100 ENDPOINT_OUT=$(1)/reports/endpoints.tsv \
+	  $(PNR) -log $(1)/logs/endpoints.log scripts/endpoint_table.tcl > /dev/null || { tail -20 $(1)/logs/endpoints.log; exit 1; }
+	$(PYTHON_EXE) scripts/endpoint_table.py $(1)/reports/endpoints.tsv > $(1)/reports/endpoints.rst
+endef
+
+speed-grade-measure: $(SG_MEASURE)/3_place.odb
+	$(call sg_endpoints,$(SG_MEASURE))
+	cat $(SG_MEASURE)/reports/endpoints.rst
+
+# Layout of 3.0
+$(eval $(call sg_stage,$(SG_DIR),2_floorplan,1_synth.v,flow/stages/2_floorplan.tcl))
+$(eval $(call sg_stage,$(SG_DIR),3_place,2_floorplan.odb,flow/speed_grade/stages/3_place.tcl))
+$(eval $(call sg_stage,$(SG_DIR),4_scan,3_place.odb,flow/stages/4_scan.tcl))
+$(eval $(call sg_stage,$(SG_DIR),5_detail_place,4_scan.odb,flow/stages/5_detail_place.tcl))
+$(eval $(call sg_stage,$(SG_DIR),6_cts,5_detail_place.odb,flow/stages/6_cts.tcl))
+$(eval $(call sg_stage,$(SG_DIR),7_global_route,6_cts.odb,flow/speed_grade/stages/7_global_route.tcl))
+$(eval $(call sg_stage,$(SG_DIR),8_detail_route,7_global_route.odb,flow/stages/8_detail_route.tcl))
+$(eval $(call sg_stage,$(SG_DIR),9_hold_eco,8_detail_route.odb,flow/stages/9_hold_eco.tcl))
+$(eval $(call sg_stage,$(SG_DIR),9_fill,9_hold_eco.odb,flow/stages/9_fill.tcl))
+$(eval $(call sg_stage,$(SG_DIR),10_final,9_fill.odb,flow/stages/10_final.tcl))
+$(SG_DIR)/.2_floorplan.inputs: $(LP_BASE)/10_final.odb
+
+$(SG_DIR)/4_scan.v: $(SG_DIR)/4_scan.odb flow/stages/4_scan_netlist.tcl
+	$(SG_ENV) BUILD_DIR=$(SG_DIR) NETLIST=$(SG_DIR)/1_synth.v $(PNR) -log $(SG_DIR)/logs/4_scan_netlist.log \
+	  flow/stages/4_scan_netlist.tcl > /dev/null || { tail -20 $(SG_DIR)/logs/4_scan_netlist.log; exit 1; }
+
+.PHONY: speed-grade-place speed-grade-cts speed-grade-global-route speed-grade-route speed-grade-endpoints
+speed-grade-place: $(SG_DIR)/4_scan.odb
+speed-grade-cts: $(SG_DIR)/6_cts.odb
+speed-grade-global-route: $(SG_DIR)/7_global_route.odb
+speed-grade-route: $(SG_DIR)/10_final.odb
+
+speed-grade-endpoints: $(SG_DIR)/3_place.odb
+	$(call sg_endpoints,$(SG_DIR))
+	cat $(SG_DIR)/reports/endpoints.rst
+
 include low_power/checks.mk

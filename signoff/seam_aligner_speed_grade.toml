@@ -1,0 +1,61 @@
+include = [
+    "signoff/seam_aligner_speed_grade.limits.toml",
+    "signoff/seam_aligner.sources.toml",
+    "signoff/seam_aligner.common.toml",
+]
+name = "seam_aligner_speed_grade"
+design = "build/$src/design.json"
+
+# The sources folder under build/, and the layout folder: the release layout
+# after the hold ECO, or with -D layout=speed_grade the routed block that the
+# ECO starts from
+[vars]
+src = "speed_grade/src"
+layout = "speed_grade/final"
+
+# Release 3.0: the 2.0 sources with the speed grade's patch that make
+# speed-grade-sources applies, their synthesis at 833 ps, and a new layout of it
+[files]
+synth = "build/speed_grade/1_synth.v"
+def = "build/$layout/10_final.def"
+gds = "build/$layout/10_final.gds"
+
+# The macro clock gates drive 25 fF clock pins a few um away, so their slew
+# is held to what the stronger gate gives, well inside the kit's bar.
+[limits]
+clock_slew_ps = 35
+
+# The drop-in contract with the chip top
+[frozen]
+start = "build/seam_aligner/10_final.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "release 3.0 is a new layout of a faster grade that the chip top takes in place of release 1.0, so its outline, pin shapes and places and bus pin order must stay those of 1.0"
+
+# Targets of the speed grade
+# Power on the workload at TT (estimate): 2.0's 83.5 mW scaled to 1.2 GHz is
+# about 100 mW, and the rest is for the new registers and sizing.
+[[goal]]
+figure = "power_mw"
+max = 110
+
+# A line within 95% of the 8,571 cycles of a 140 kHz line at 1.2 GHz
+[[goal]]
+figure = "bench_line_cycles"
+max = 8143
+
+# Modes: the functional paths, scan shift, and the BIST paths through the
+# test multiplexers, with the core clock at 833 ps
+[[mode]]
+name = "func"
+sdc = ["constraints/seam_aligner.sdc"]
+vars = { CLK_PERIOD_PS = "833" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/seam_aligner.sdc"]
+vars = { CLK_PERIOD_PS = "833" }
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/seam_aligner.sdc"]
+vars = { CLK_PERIOD_PS = "833" }
