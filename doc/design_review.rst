@@ -427,3 +427,84 @@ the 2.0 layout are in ``runs/low_power.rst``.
        ``bench_line_cycles`` (at most 7,606), ``bench_bist_cycles`` (at most
        2,618) and ``clock_latency_ns``.
      - sign-off's goals and clocks check in the 2.0 release run
+
+Review of the release 3.0 plan
+------------------------------
+
+The plan for the 1.2 GHz speed grade was reviewed against the 2.0 record,
+the requirements' line budget and the sign-off configuration files. Its
+rows are numbered S1 to S5 within this section; the figures are in
+``runs/speed_grade.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The line budget dropped the 5% that the specification keeps for the
+       clock's tolerance. At 150 kHz and 1.2 GHz that rule gives 7,600 of
+       8,000 cycles, and 2.0 already measures 7,606 before any stage is
+       added. With six loop stages (7,876) the block would keep up with a
+       150 kHz sensor only while its clock is within 1.6% of nominal, and a
+       limit of 8,000 and the bench's plan of 7,910 would both pass it.
+     - high
+     - The grade serves lines of up to 140 kHz: 8,571 cycles at 1.2 GHz, of
+       which 95% is 8,143. The locked limit is 8,571, the configuration's
+       goal 8,143, and the bench's plan of 7,910 binds first.
+     - the bench's ``bench_line_cycles`` at 0.833 ns under both bounds in
+       the 3.0 release run
+   * - S2
+     - The bench counts ``bist_cycles`` as time over the ``clk`` period,
+       from the start on APB or ``bist_start`` to ``bist_done`` on ``pclk``.
+       About 2,600 of 1.0's 2,618 are ``clk`` cycles and the rest is the
+       ``pclk`` handshake, which counts more cycles at 833 ps, so a goal of
+       2,618 fails by the phase of the clocks. With ``clk`` left at 1.0 ns
+       in the design description, no bench, gate-level or mutant run would
+       see the grade's 6:1 ratio of ``clk`` to ``pclk``.
+     - medium
+     - The grade's design description gives ``clk`` 0.833 ns, and the BIST
+       goal is the count that the specification derives for 833 ps
+       (:doc:`specification`, Release 3.0), confirmed by one run.
+     - the BIST run at 0.833 ns under the derived goal, and sign-off's
+       design check with the grade's period
+   * - S3
+     - The shared configuration file defined the modes with the 1.0 GHz
+       constraints and no variables, and sign-off refuses a second mode of
+       one name, so a configuration that includes it could not time the
+       grade at 833 ps. The constraints also wrote the period and the
+       crossing and reset bounds as 1,000 ps.
+     - medium
+     - The constraints take the core period from ``CLK_PERIOD_PS`` (1,000 ps
+       by default) and every bound of one core period follows it. Each
+       release's configuration defines its own modes, the grade's with
+       ``CLK_PERIOD_PS = 833``. The 1.0 layout rebuilt byte for byte with
+       the changed constraints.
+     - sign-off's timing and sdc checks on the grade (0.833 ns and 833 ps
+       bounds in the constraints as read), and the released configurations'
+       record checks in the release run
+   * - S4
+     - A configuration that includes no locked limits gets only a note from
+       the lock check, so a copy of the limits written here could drift in
+       any item and still give SIGNOFF PASS. The locked 1.0 limits can't be
+       included with the grade's macro power, which is set once, and with
+       them nothing would hold the grade to 833 ps.
+     - medium
+     - The grade's limits are locked as
+       ``signoff/seam_aligner_speed_grade.limits.toml``, and the lock
+       requires the configuration of that name to include it.
+     - sign-off's lock check in the release run, with no note that the
+       limits are the configuration's own
+   * - S5
+     - CI was aimed at 20 minutes and took 1,448 s on six threads at 2.0;
+       a third layout's worth of stages would let it grow to 25.
+     - medium
+     - CI runs the flow through placement, the early check, the
+       equivalence proof, coverage and mutants on 3.0 alone, keeps ``--only
+       lock,design,bench`` on the released configurations, and is held near
+       20 minutes on a pinned thread count.
+     - the CI time in the README at the release
