@@ -262,9 +262,11 @@ power-sources: $(BUILD_DIR)/10_final.odb
 	python3 scripts/bump_sources.py --def $(BUILD_DIR)/10_final.def --out signoff/$(BLOCK).sources.toml
 
 # Continuous integration
-# The steps run in this order and the first failure ends the run. Release 2.0
-# takes its pins from the routed 1.0 block, so 1.0 is built to the end, and
-# the 2.0 flow stops after scan stitching, whose netlist the checks read.
+# The steps run in this order and the first failure ends the run. The released
+# configurations get their lock, design and bench checks; release 3.0, the one
+# in work, gets coverage and mutants too, and its flow runs through scan
+# stitching, whose netlist the checks read. It takes its pins from the routed
+# 1.0 block, so 1.0 is built to the end.
 CI_SIGNOFF_DIR ?= build/signoff/ci
 CI_START := $(shell date +%s)
 
@@ -275,33 +277,39 @@ ci:
 	$(MAKE) --no-print-directory gain-sources gain-cases-check
 	signoff run signoff/$(BLOCK)_gain.toml --only lock,design,bench -j $(FLOW_THREADS) --out $(CI_SIGNOFF_DIR)-gain
 	$(MAKE) --no-print-directory low-power-sources
-	signoff run signoff/$(BLOCK)_low_power.toml --only lock,design,bench,mutants,coverage -j $(FLOW_THREADS) \
-	  --out $(CI_SIGNOFF_DIR)-low-power
-	$(MAKE) --no-print-directory low-power-ci
+	signoff run signoff/$(BLOCK)_low_power.toml --only lock,design,bench -j $(FLOW_THREADS) --out $(CI_SIGNOFF_DIR)-low-power
+	$(MAKE) --no-print-directory speed-grade-sources
+	signoff run signoff/$(BLOCK)_speed_grade.toml --only lock,design,bench,mutants,coverage -j $(FLOW_THREADS) \
+	  --out $(CI_SIGNOFF_DIR)-speed-grade
+	$(MAKE) --no-print-directory speed-grade-ci
 	@echo "ci: passed in $$(($$(date +%s) - $(CI_START))) s"
 
 # Every release is built and judged, each sign-off run in a folder of its
 # own, and a failure in one doesn't stop the others. Release 1.0 is built
-# first. Release 2.0 needs only its database, so its checks and sign-off run
-# beside those of 1.0, 1.1 and 1.2, each built on the one before, with the
-# 2.0 output in build/signoff-low-power.log. The verdicts are listed at the
-# end.
+# first. Releases 2.0 and 3.0 need only its database, so their checks and
+# sign-off runs go one after the other beside those of 1.0, 1.1 and 1.2, each
+# built on the one before, with their output in build/signoff-low-power.log
+# and build/signoff-speed-grade.log. Two sign-off runs at a time fit in the
+# machine's memory, three do not. The verdicts are listed at the end.
 SIGNOFF_OUT ?= build/signoff/$(BLOCK)
 SIGNOFF_RELEASES = signoff-base:$(SIGNOFF_OUT) signoff-low-power:$(SIGNOFF_LP_OUT) \
-	signoff-hold:$(SIGNOFF_HOLD_OUT) signoff-gain:$(SIGNOFF_GAIN_OUT)
+	signoff-speed-grade:$(SIGNOFF_SG_OUT) signoff-hold:$(SIGNOFF_HOLD_OUT) signoff-gain:$(SIGNOFF_GAIN_OUT)
 
 .PHONY: signoff-base
 signoff:
 	$(MAKE) --no-print-directory final
 	@failed=""; \
-	( $(MAKE) --no-print-directory signoff-low-power > build/signoff-low-power.log 2>&1; \
-	  echo $$? > build/signoff-low-power.status ) & \
+	( for side in signoff-low-power signoff-speed-grade; do \
+	    $(MAKE) --no-print-directory $$side > build/$$side.log 2>&1; echo $$? > build/$$side.status; \
+	  done ) & \
 	for target in signoff-base signoff-hold signoff-gain; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	wait; \
-	tail -3 build/signoff-low-power.log; \
-	[ "$$(cat build/signoff-low-power.status)" = 0 ] || failed="$$failed signoff-low-power"; \
+	for side in signoff-low-power signoff-speed-grade; do \
+	  tail -3 build/$$side.log; \
+	  [ "$$(cat build/$$side.status)" = 0 ] || failed="$$failed $$side"; \
+	done; \
 	for release in $(SIGNOFF_RELEASES); do \
 	  report=$${release#*:}/report.json; \
 	  if [ -f $$report ]; then \
@@ -1565,5 +1573,81 @@ speed-grade-route: $(SG_DIR)/10_final.odb
 speed-grade-endpoints: $(SG_DIR)/3_place.odb
 	$(call sg_endpoints,$(SG_DIR))
 	cat $(SG_DIR)/reports/endpoints.rst
+
+# Hold ECO on sign-off's parasitics, as in 2.0: the release layout goes to
+# build/speed_grade/final under the names of a final stage.
+SG_FINAL := $(SG_DIR)/final
+SG_PARASITICS := $(SG_DIR)/signoff_parasitics
+
+$(SG_DIR)/.signoff_parasitics.done: $(SG_DIR)/10_final.odb
+	signoff run signoff/$(BLOCK)_speed_grade.toml --only parasitics -D layout=speed_grade -j $(FLOW_THREADS) \
+	  --out $(SG_PARASITICS) > $(SG_DIR)/logs/signoff_parasitics.log 2>&1 || { tail -5 $(SG_DIR)/logs/signoff_parasitics.log; exit 1; }
+	touch $@
+
+$(SG_DIR)/.11_hold_signoff.inputs: $(SG_DIR)/.signoff_parasitics.done FORCE
+	@{ sha256sum $(SG_DIR)/10_final.odb $(SG_PARASITICS)/parasitics/SS.spef $(SG_PARASITICS)/parasitics/FF.spef \
+	  $(SG_HOLD_SCRIPT) $(SG_FLOW_SCRIPTS) $(SDC_FILE); echo $(SG_PERIOD_PS); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+SG_HOLD_SCRIPT := flow/low_power/stages/11_hold_signoff.tcl
+
+$(SG_FINAL)/10_final.odb: $(SG_DIR)/.11_hold_signoff.inputs
+	mkdir -p $(SG_FINAL)/logs $(SG_FINAL)/reports
+	$(SG_ENV) BUILD_DIR=$(SG_DIR) NETLIST=$(SG_DIR)/1_synth.v ECO_PARASITICS_DIR=$(SG_PARASITICS)/parasitics \
+	  $(PNR) -log $(SG_DIR)/logs/11_hold_signoff.log $(SG_HOLD_SCRIPT) > /dev/null \
+	  || { tail -20 $(SG_DIR)/logs/11_hold_signoff.log; exit 1; }
+
+ifneq ($(BUILD_DIR),$(SG_FINAL))
+$(SG_FINAL)/10_final.gds: $(SG_FINAL)/10_final.odb flow/lib/merge_gds.py
+	$(PYTHON_EXE) flow/lib/merge_gds.py --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --def $(SG_FINAL)/10_final.def --out $@ --lef $(CELL_LEF) --gds $(CELL_GDS)
+endif
+
+# Generic targets run on the 3.0 layout in a make of their own, with its
+# databases taken as built and the constraints at 833 ps.
+SG_MAKE = CLK_PERIOD_PS=$(SG_PERIOD_PS) $(MAKE) --no-print-directory BUILD_DIR=$(SG_DIR) FLOW_BLOCK=speed_grade \
+	-o $(SG_DIR)/4_scan.odb
+SG_FINAL_MAKE = CLK_PERIOD_PS=$(SG_PERIOD_PS) $(MAKE) --no-print-directory BUILD_DIR=$(SG_FINAL) FLOW_BLOCK=speed_grade \
+	-o $(SG_FINAL)/10_final.odb
+SG_RESET_X = RESET_X_SOURCES="$(SG_RTL_FILES) tb/sram/fakeram_256x128.v tb/sram/fakeram_256x64.v tb/cells/kit_cells.v $(LP_CELLS) $(SG_CELLS)"
+
+.PHONY: speed-grade-final speed-grade-handoff speed-grade-ci signoff-speed-grade
+speed-grade-final: $(SG_FINAL)/10_final.gds
+	$(SG_FINAL_MAKE) views
+	CLOCK_DEF=$(SG_FINAL)/10_final.def SPEF_SLOW=$(SG_FINAL)/final.spef SPEF_FAST=$(SG_FINAL)/final.spef \
+	  $(call run_layout_script,scripts/report_clock_tree.tcl) > $(SG_DIR)/reports/clock_tree.txt
+	@grep "^slow\|^fast" $(SG_DIR)/reports/clock_tree.txt
+
+speed-grade-handoff: speed-grade-final
+	mkdir -p handoff/3.0
+	cp $(addprefix $(SG_FINAL)/views/,$(ECO_VIEWS)) handoff/3.0/
+
+# The 3.0 part of continuous integration: the flow through scan stitching,
+# its floorplan and early checks, and the proof and checks of its netlist
+speed-grade-ci: $(SG_DIR)/4_scan.v
+	$(SG_MAKE) check-floorplan
+	signoff run signoff/$(BLOCK)_speed_grade.toml --early $(SG_DIR)/4_scan.def -j $(FLOW_THREADS) \
+	  --out $(CI_SIGNOFF_DIR)-speed-grade-early
+	$(SG_MAKE) equiv RTL_FILES="$(SG_RTL_FILES)"
+	$(SG_MAKE) check-netlist CHECK_NETLIST=$(SG_DIR)/4_scan.v
+	$(MAKE) --no-print-directory check-macro-gates-bad
+	$(SG_MAKE) reset-x-check reset-x-check-bad CHECKS_BUILD=$(SG_DIR)/checks $(SG_RESET_X)
+	$(SG_MAKE) scan-shift-check-bad SCAN_NETLIST=$(SG_DIR)/4_scan.v SCAN_CHAINS=$(SG_DIR)/4_scan_chains.txt \
+	  SCAN_BUILD=$(SG_DIR)/scan
+
+# Release 3.0 sign-off: the project's checks on the routed 3.0 layout and its
+# netlist, the sign-off run and the read-back
+SIGNOFF_SG_OUT ?= build/signoff/$(BLOCK)_speed_grade
+SIGNOFF_SG_ARGS ?= $(SIGNOFF_ARGS)
+
+signoff-speed-grade: speed-grade-final
+	$(SG_FINAL_MAKE) check-floorplan-routed ROUTED_CHAINS=$(SG_DIR)/6_cts_scan_chains.txt
+	$(SG_FINAL_MAKE) check-views-lef
+	$(SG_FINAL_MAKE) check-netlist CHECK_NETLIST=$(SG_FINAL)/final.v
+	$(SG_FINAL_MAKE) scan-shift-check SCAN_NETLIST=$(SG_FINAL)/final.v SCAN_CHAINS=$(SG_DIR)/6_cts_scan_chains.txt \
+	  SCAN_BUILD=$(SG_FINAL)/scan
+	$(SG_FINAL_MAKE) reset-x-check CHECKS_BUILD=$(SG_FINAL)/checks $(SG_RESET_X)
+	signoff run signoff/$(BLOCK)_speed_grade.toml -j $(FLOW_THREADS) --out $(SIGNOFF_SG_OUT) $(SIGNOFF_SG_ARGS)
+	$(SG_FINAL_MAKE) check-views-timing SIGNOFF_REPORT=$(SIGNOFF_SG_OUT)/report.json
 
 include low_power/checks.mk

@@ -4,7 +4,9 @@
 # stage database, placed and not yet routed), ENDPOINT_OUT (the TSV written),
 # ENDPOINT_SLACK_PS (endpoints below this slack; default 0), and
 # CLK_PERIOD_PS for the constraints. The clocks are ideal and the wires are
-# estimated from placement, as the placement stage judges them.
+# estimated from placement, as the placement stage judges them, unless
+# ENDPOINT_SPEF names the routed stage's parasitics; the clocks are then
+# propagated.
 
 foreach name {ENDPOINT_STAGE ENDPOINT_OUT} {
     if {![info exists ::env($name)]} {
@@ -13,8 +15,14 @@ foreach name {ENDPOINT_STAGE ENDPOINT_OUT} {
 }
 set ::env(FLOW_CORNER) slow
 source [file dirname [file dirname [file normalize [info script]]]]/flow/lib/stage.tcl
-load_stage $::env(ENDPOINT_STAGE)
-estimate_parasitics -placement
+if {[info exists ::env(ENDPOINT_SPEF)]} {
+    set ::clock_tree_built 1
+    load_stage $::env(ENDPOINT_STAGE)
+    read_spef $::env(ENDPOINT_SPEF)
+} else {
+    load_stage $::env(ENDPOINT_STAGE)
+    estimate_parasitics -placement
+}
 set_cmd_units -time ps -distance um
 
 set limit 0
