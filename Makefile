@@ -1555,7 +1555,7 @@ $(eval $(call sg_stage,$(SG_DIR),5_detail_place,4_scan.odb,flow/stages/5_detail_
 $(eval $(call sg_stage,$(SG_DIR),6_cts,5_detail_place.odb,flow/stages/6_cts.tcl))
 $(eval $(call sg_stage,$(SG_DIR),7_global_route,6_cts.odb,flow/speed_grade/stages/7_global_route.tcl))
 $(eval $(call sg_stage,$(SG_DIR),8_detail_route,7_global_route.odb,flow/stages/8_detail_route.tcl))
-$(eval $(call sg_stage,$(SG_DIR),9_hold_eco,8_detail_route.odb,flow/stages/9_hold_eco.tcl))
+$(eval $(call sg_stage,$(SG_DIR),9_hold_eco,8_detail_route.odb,flow/speed_grade/stages/9_hold_eco.tcl))
 $(eval $(call sg_stage,$(SG_DIR),9_fill,9_hold_eco.odb,flow/stages/9_fill.tcl))
 $(eval $(call sg_stage,$(SG_DIR),10_final,9_fill.odb,flow/stages/10_final.tcl))
 $(SG_DIR)/.2_floorplan.inputs: $(LP_BASE)/10_final.odb

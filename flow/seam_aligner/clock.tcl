@@ -62,7 +62,7 @@ foreach clock {clk pclk} {
 # and late, as the registers' mean is. The lead is aimed at 50 ps on the
 # placement estimate, because routing took the branch another 9 to 14 ps
 # ahead of the registers in trial layouts.
-set macro_lead 50.0
+if {![info exists macro_lead]} {set macro_lead 50.0}
 
 proc midway_arrival {pin} {
     with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}

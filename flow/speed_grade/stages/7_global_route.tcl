@@ -8,6 +8,10 @@ set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file $report_dir/7_congestion.rpt
 
 estimate_parasitics -global_routing
+
+# The port budgets count from the register nearest the mean arrival on
+# these wires, not on the placement's.
+read_constraints
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 50
