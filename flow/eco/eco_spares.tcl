@@ -81,8 +81,9 @@ proc place_extent {places x1 x2 y1 y2} {
 # that no logic cell needs are dropped, those that serve fewest cells first.
 # With split_wide, a column whose logic is wider than a channel gets a site
 # for each channel width of it, as the end strips of an unrouted placement
-# need.
-proc spare_sites {radius {split_wide 0}} {
+# need. With fill_gaps, logic that no row site reaches gets a site of its own
+# instead of stopping the stage.
+proc spare_sites {radius {split_wide 0} {fill_gaps 0}} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
     set left [to_um [$core xMin]]
@@ -186,6 +187,13 @@ proc spare_sites {radius {split_wide 0}} {
                 dict lappend served $index $place
                 incr covering
             }
+        }
+        if {$covering == 0 && $fill_gaps} {
+            # A place that the rows miss gets a site of its own.
+            lappend sites $place
+            puts [format "spares: a site added at %s um, which no row site reaches" $place]
+            dict lappend served [expr {[llength $sites] - 1}] $place
+            set covering 1
         }
         if {$covering == 0} {
             error [format "spares: no site within %.1f um of the logic at %s um" $radius $place]

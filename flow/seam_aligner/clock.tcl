@@ -25,8 +25,9 @@ foreach inst [$block getInsts] {
 # Register trees
 # Skew is held to 30 ps, the room that the port registers have against the
 # mean arrival. The trunk gets its own rule below, not the builder's.
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+if {![info exists register_root_buffer]} {set register_root_buffer BUFx16f_ASAP7_75t_L}
+if {![info exists register_buffers]} {set register_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}}
+clock_tree_synthesis -root_buf $register_root_buffer -buf_list $register_buffers \
     -max_skew 30 -apply_ndr none
 
 # Trunk rule
@@ -90,14 +91,16 @@ $macro_net setSigType CLOCK
 foreach {pin net} $macro_clock_pins {
     $pin connect $macro_net
 }
-set feed [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] macro_clock_feed]
+if {![info exists macro_feed_buffer]} {set macro_feed_buffer BUFx12f_ASAP7_75t_L}
+set feed [odb::dbInst_create $block [[ord::get_db] findMaster $macro_feed_buffer] macro_clock_feed]
 [$feed findITerm A] connect $port_net
 [$feed findITerm Y] connect $macro_net
 $feed setLocation $root_x $root_y
 $feed setPlacementStatus PLACED
 global_connect
 
-clock_tree_synthesis -clk_nets macro_clock_net -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+if {![info exists macro_buffers]} {set macro_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}}
+clock_tree_synthesis -clk_nets macro_clock_net -buf_list $macro_buffers \
     -max_skew 30 -max_slew 40 -distance_between_buffers 80 \
     -sink_clustering_size 2 -sink_clustering_max_diameter 40 -apply_ndr none
 

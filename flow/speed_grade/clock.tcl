@@ -9,6 +9,18 @@
 # Routing adds about 17 ps, so 60 here lands near 77 at SS.
 set macro_lead 60.0
 
+# Register tree in SLVT
+# The port paths lose the early and late derates on the whole insertion, so
+# the register tree is built of SLVT buffers, which are about a quarter
+# faster at SS.
+set register_root_buffer BUFx16f_ASAP7_75t_SL
+set register_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+
+# The macro branch must still lead the faster register tree, so it is built
+# of SLVT buffers too.
+set macro_feed_buffer BUFx12f_ASAP7_75t_SL
+set macro_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+
 source [file dirname [info script]]/../seam_aligner/clock.tcl
 
 # Receiver first stage in SLVT
@@ -22,3 +34,83 @@ foreach inst [receiver_registers] {
         $inst swapMaster [[ord::get_db] findMaster [string range $master_name 0 end-1]SL]
     }
 }
+
+# Receiver leaf
+# The port registers move onto a leaf of their own, fed from the tree net
+# whose arrival puts them nearest receiver_clock_offset before the mean at
+# SS. Hold at FF then needs less delay on the pins, and each ps of it saves
+# about two at SS. The port-skew limit is 30 ps, and routing moves them a
+# few ps earlier still, so no net that puts them over 24 ps early is taken.
+set receiver_clock_offset -16.0
+set receiver_clock_earliest -24.0
+set registers [receiver_registers]
+set leaf [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] receiver_clock_leaf]
+set leaf_net [odb::dbNet_create $block receiver_clock_leaf_net]
+$leaf_net setSigType CLOCK
+set sum_x 0
+set sum_y 0
+foreach inst $registers {
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+}
+$leaf setLocation [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]
+$leaf setPlacementStatus PLACED
+
+# Candidate nets: the input of the receiver's busiest leaf and up to four
+# levels above it
+set counts [dict create]
+foreach inst $registers {
+    dict incr counts [[[$inst findITerm CLK] getNet] getName]
+}
+set busiest [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+set candidates {}
+set net [$block findNet $busiest]
+while {$net ne "NULL" && [llength $candidates] < 5} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [$driver getBTerm] ne "NULL"} break
+    set driver_inst [$driver getInst]
+    if {![string match BUF* [[$driver_inst getMaster] getName]]} break
+    set net [[$driver_inst findITerm A] getNet]
+    lappend candidates $net
+}
+foreach inst $registers {
+    [$inst findITerm CLK] connect $leaf_net
+}
+[$leaf findITerm Y] connect $leaf_net
+
+proc receiver_offset {registers corner} {
+    set sum 0.0
+    foreach inst $registers {
+        set sum [expr {$sum + [midway_arrival_at [get_pins [plain_name $inst]/CLK] $corner]}]
+    }
+    expr {$sum / [llength $registers] - [mean_clock_arrival clk $corner]}
+}
+
+proc midway_arrival_at {pin corner} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "clock: no arrival of clk at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2.0}
+}
+
+set best ""
+foreach net $candidates {
+    [$leaf findITerm A] connect $net
+    global_connect
+    estimate_parasitics -placement
+    set offset [receiver_offset $registers slow]
+    puts [format "clock: receiver leaf on %s, port registers %.1f ps from the mean at SS, %.1f at FF" \
+              [$net getName] $offset [receiver_offset $registers fast]]
+    if {$offset < $receiver_clock_earliest} continue
+    if {$best eq "" || abs($offset - $receiver_clock_offset) < abs([lindex $best 0] - $receiver_clock_offset)} {
+        set best [list $offset $net]
+    }
+}
+if {$best eq ""} {
+    error "clock: no tree net puts the port registers within [expr {-$receiver_clock_earliest}] ps of the mean"
+}
+[$leaf findITerm A] connect [lindex $best 1]
+global_connect
+estimate_parasitics -placement

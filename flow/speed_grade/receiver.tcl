@@ -11,3 +11,73 @@ proc receiver_registers {} {
     }
     return $registers
 }
+
+# Hold on the receiver pins
+# Each pin's input buffer and one delay cell after it are sized together, so
+# that hold at the fast corner is met by the margin and no more. Every extra
+# ps at FF costs about two at SS, where the port window is spent. SLVT
+# delay cells come first because their SS to FF ratio is the lowest.
+set receiver_first_cells {BUFx2_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL
+    HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L
+    HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set receiver_delay_cells $receiver_first_cells
+
+proc port_slack {port delay_type scene} {
+    set path [lindex [find_timing_paths -path_delay $delay_type -from $port -scene $scene] 0]
+    expr {[$path slack] * 1e12}
+}
+
+proc size_receiver_hold {margin} {
+    global receiver_first_cells receiver_delay_cells
+    set block [ord::get_db_block]
+    unset_dont_use [concat $receiver_first_cells $receiver_delay_cells]
+    set ports [get_ports {rx_valid rx_data* rx_seam* rx_side rx_last}]
+    foreach port $ports {
+        set name [get_full_name $port]
+        set loads {}
+        foreach term [[[$block findBTerm $name] getNet] getITerms] {
+            if {[$term isInputSignal]} {
+                lappend loads $term
+            }
+        }
+        if {[llength $loads] != 1} {
+            error "receiver: $name drives [llength $loads] pins, not one input buffer"
+        }
+        set buffer [[lindex $loads 0] getInst]
+        set ends {}
+        foreach term [[[$buffer findITerm Y] getNet] getITerms] {
+            if {[$term isInputSignal]} {
+                lappend ends [get_pins [plain_name [$term getInst]]/[[$term getMTerm] getName]]
+            }
+        }
+        lassign [$buffer getLocation] x y
+        set delay [insert_buffer -buffer_cell HB1xp67_ASAP7_75t_SL -load_pins $ends \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name receiver_hold -net_name receiver_hold]
+        set buffer_name [plain_name $buffer]
+        set delay_name [get_full_name $delay]
+
+        set best ""
+        foreach first $receiver_first_cells {
+            replace_cell $buffer_name $first
+            foreach second $receiver_delay_cells {
+                replace_cell $delay_name $second
+                set hold [port_slack $port min fast]
+                if {$hold < $margin} continue
+                set setup [port_slack $port max slow]
+                if {$best eq "" || $setup > [lindex $best 0]} {
+                    set best [list $setup $hold $first $second]
+                }
+            }
+        }
+        if {$best eq ""} {
+            error "receiver: $name misses hold with every pair of cells"
+        }
+        lassign $best setup hold first second
+        replace_cell $buffer_name $first
+        replace_cell $delay_name $second
+        puts [format "receiver: %s %s and %s, setup %.1f ps at SS, hold %.1f ps at FF" \
+                  $name $first $second $setup $hold]
+    }
+    set_dont_use [concat $receiver_first_cells $receiver_delay_cells]
+}

@@ -50,7 +50,7 @@ detailed_placement
 # within reach of the core registers or the sequencer hold two more AO22,
 # since the register-map changes of 1.2 took every AO22 there.
 set spare_radius 28.5
-set sites [spare_sites $spare_radius 1]
+set sites [spare_sites $spare_radius 1 1]
 set register_places {}
 foreach inst [$block getInsts] {
     if {[regexp {^u_regs/|^u_engine/u_sequencer/} [plain_name $inst]]} {

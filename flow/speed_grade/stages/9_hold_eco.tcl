@@ -22,11 +22,13 @@ read_constraints
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] 1
+    dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
 global_route -start_incremental
 unset_dont_use $hold_cells
+source $flow_dir/speed_grade/receiver.tcl
+size_receiver_hold 4.0
 repair_hold 1
 read_constraints shift
 repair_hold 1
@@ -36,7 +38,7 @@ set_dont_use $hold_cells
 set locked {}
 set added 0
 foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]]} {
+    if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq [[$inst getMaster] getName]} {
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
