@@ -1589,7 +1589,7 @@ $(SG_DIR)/.11_hold_signoff.inputs: $(SG_DIR)/.signoff_parasitics.done FORCE
 	  $(SG_HOLD_SCRIPT) $(SG_FLOW_SCRIPTS) $(SDC_FILE); echo $(SG_PERIOD_PS); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-SG_HOLD_SCRIPT := flow/low_power/stages/11_hold_signoff.tcl
+SG_HOLD_SCRIPT := flow/speed_grade/stages/11_hold_signoff.tcl
 
 $(SG_FINAL)/10_final.odb: $(SG_DIR)/.11_hold_signoff.inputs
 	mkdir -p $(SG_FINAL)/logs $(SG_FINAL)/reports
@@ -1621,6 +1621,14 @@ speed-grade-final: $(SG_FINAL)/10_final.gds
 speed-grade-handoff: speed-grade-final
 	mkdir -p handoff/3.0
 	cp $(addprefix $(SG_FINAL)/views/,$(ECO_VIEWS)) handoff/3.0/
+
+# Layout picture of 3.0 for the README
+.PHONY: speed-grade-picture
+speed-grade-picture: $(SG_FINAL)/10_final.odb
+	QT_QPA_PLATFORM=offscreen LAYOUT_WIDTH=1600 LAYOUT_DEF=$(SG_FINAL)/10_final.def LAYOUT_PNG=$(SG_FINAL)/layout.png \
+	  LAYOUT_HIDE="M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8 Pad" \
+	  openroad -exit -no_splash -threads 1 scripts/layout_picture.tcl > $(SG_DIR)/logs/picture.log 2>&1
+	convert $(SG_FINAL)/layout.png -resize 720x doc/images/layout_3.0.png
 
 # The 3.0 part of continuous integration: the flow through scan stitching,
 # its floorplan and early checks, and the proof and checks of its netlist

@@ -43,6 +43,12 @@ max = 110
 figure = "bench_line_cycles"
 max = 8143
 
+# BIST within the count that the specification derives for 833 ps: 2,601
+# clk cycles and a pclk handshake of 15 to 25 ns
+[[goal]]
+figure = "bench_bist_cycles"
+max = 2631
+
 # Modes: the functional paths, scan shift, and the BIST paths through the
 # test multiplexers, with the core clock at 833 ps
 [[mode]]

@@ -41,7 +41,7 @@ foreach inst [receiver_registers] {
 # SS. Hold at FF then needs less delay on the pins, and each ps of it saves
 # about two at SS. The port-skew limit is 30 ps, and routing moves them a
 # few ps earlier still, so no net that puts them over 24 ps early is taken.
-set receiver_clock_offset -16.0
+set receiver_clock_offset -20.0
 set receiver_clock_earliest -24.0
 set registers [receiver_registers]
 set leaf [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] receiver_clock_leaf]
@@ -95,22 +95,71 @@ proc midway_arrival_at {pin corner} {
     expr {($early + $late) / 2.0}
 }
 
+# Each candidate net may feed the leaf through up to three delay buffers,
+# since one tree level moves the registers by about 30 ps and the aim needs
+# finer steps. Of the feeds that land between receiver_clock_earliest and 4 ps
+# after the aim, the one with the fewest buffers is taken, since each
+# buffer's delay is derated on the port paths as well.
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
+set delays {}
+set input_net ""
+for {set index 0} {$index < 3} {incr index} {
+    set delay [odb::dbInst_create $block $delay_master receiver_clock_delay_$index]
+    $delay setLocation [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]
+    $delay setPlacementStatus PLACED
+    lappend delays $delay
+}
+
+# $count delay buffers from net to the leaf, the unused ones left unconnected
+proc feed_receiver_leaf {net count} {
+    global delays leaf block
+    foreach delay $delays {
+        foreach term {A Y} {
+            [$delay findITerm $term] disconnect
+        }
+    }
+    foreach net_name {receiver_clock_delay_net_0 receiver_clock_delay_net_1 receiver_clock_delay_net_2} {
+        set old [$block findNet $net_name]
+        if {$old ne "NULL"} {
+            odb::dbNet_destroy $old
+        }
+    }
+    set source $net
+    for {set index 0} {$index < $count} {incr index} {
+        set delay [lindex $delays $index]
+        set output [odb::dbNet_create $block receiver_clock_delay_net_$index]
+        $output setSigType CLOCK
+        [$delay findITerm A] connect $source
+        [$delay findITerm Y] connect $output
+        set source $output
+    }
+    [$leaf findITerm A] connect $source
+    global_connect
+}
+
 set best ""
 foreach net $candidates {
-    [$leaf findITerm A] connect $net
-    global_connect
-    estimate_parasitics -placement
-    set offset [receiver_offset $registers slow]
-    puts [format "clock: receiver leaf on %s, port registers %.1f ps from the mean at SS, %.1f at FF" \
-              [$net getName] $offset [receiver_offset $registers fast]]
-    if {$offset < $receiver_clock_earliest} continue
-    if {$best eq "" || abs($offset - $receiver_clock_offset) < abs([lindex $best 0] - $receiver_clock_offset)} {
-        set best [list $offset $net]
+    for {set count 0} {$count <= 3} {incr count} {
+        feed_receiver_leaf $net $count
+        estimate_parasitics -placement
+        set offset [receiver_offset $registers slow]
+        puts [format "clock: receiver leaf on %s through %d delay buffers, port registers %.1f ps from the mean at SS, %.1f at FF" \
+                  [$net getName] $count $offset [receiver_offset $registers fast]]
+        if {$offset > $receiver_clock_offset + 15.0} break
+        if {$offset < $receiver_clock_earliest || $offset > $receiver_clock_offset + 4.0} continue
+        if {$best eq "" || $count < [lindex $best 2]
+                || ($count == [lindex $best 2] && abs($offset - $receiver_clock_offset) < abs([lindex $best 0] - $receiver_clock_offset))} {
+            set best [list $offset $net $count]
+        }
     }
 }
 if {$best eq ""} {
     error "clock: no tree net puts the port registers within [expr {-$receiver_clock_earliest}] ps of the mean"
 }
-[$leaf findITerm A] connect [lindex $best 1]
-global_connect
+lassign $best offset net count
+feed_receiver_leaf $net $count
+foreach delay [lrange $delays $count end] {
+    odb::dbInst_destroy $delay
+}
+puts [format "clock: receiver leaf on %s through %d delay buffers, %.1f ps from the mean at SS" [$net getName] $count $offset]
 estimate_parasitics -placement

@@ -81,3 +81,59 @@ proc size_receiver_hold {margin} {
     }
     set_dont_use [concat $receiver_first_cells $receiver_delay_cells]
 }
+
+# Receiver cells again on sign-off's parasitics
+# The pair that size_receiver_hold placed on each pin is sized again, with
+# the same rule, on the parasitics that sign-off extracts from the routed
+# block, which read setup a few ps worse than the flow's.
+proc resize_receiver_cells {margin} {
+    global receiver_first_cells receiver_delay_cells
+    set block [ord::get_db_block]
+    unset_dont_use [concat $receiver_first_cells $receiver_delay_cells]
+    foreach port [get_ports {rx_valid rx_data* rx_seam* rx_side rx_last}] {
+        set name [get_full_name $port]
+        set loads {}
+        foreach term [[[$block findBTerm $name] getNet] getITerms] {
+            if {[$term isInputSignal]} {
+                lappend loads [$term getInst]
+            }
+        }
+        if {[llength $loads] != 1} {
+            error "receiver: $name drives [llength $loads] pins, not one input buffer"
+        }
+        set buffer [lindex $loads 0]
+        set delays {}
+        foreach term [[[$buffer findITerm Y] getNet] getITerms] {
+            if {[$term isInputSignal] && [string match receiver_hold* [plain_name [$term getInst]]]} {
+                lappend delays [$term getInst]
+            }
+        }
+        if {[llength $delays] != 1} {
+            error "receiver: the buffer of $name drives [llength $delays] receiver delay cells, not one"
+        }
+        set buffer_name [plain_name $buffer]
+        set delay_name [plain_name [lindex $delays 0]]
+        set best ""
+        foreach first $receiver_first_cells {
+            replace_cell $buffer_name $first
+            foreach second $receiver_delay_cells {
+                replace_cell $delay_name $second
+                set hold [port_slack $port min fast]
+                if {$hold < $margin} continue
+                set setup [port_slack $port max slow]
+                if {$best eq "" || $setup > [lindex $best 0]} {
+                    set best [list $setup $hold $first $second]
+                }
+            }
+        }
+        if {$best eq ""} {
+            error "receiver: $name misses hold with every pair of cells"
+        }
+        lassign $best setup hold first second
+        replace_cell $buffer_name $first
+        replace_cell $delay_name $second
+        puts [format "receiver: %s %s and %s, setup %.1f ps at SS, hold %.1f ps at FF" \
+                  $name $first $second $setup $hold]
+    }
+    set_dont_use [concat $receiver_first_cells $receiver_delay_cells]
+}
