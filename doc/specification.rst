@@ -388,3 +388,87 @@ on the workload at TT (estimate), a worst setup slack of at least +50 ps at
 SS, a worst clock slew at TT of at most 35 ps, the register insertion at SS
 within 5 ps of 1.0's, a macro lead at FF at least 1.0's, and the cycle counts
 of 1.2. The run record is ``runs/low_power.rst``.
+
+Release 3.0
+-----------
+
+Release 3.0 is a speed grade of the release 2.0 design with the core clock at
+1.2 GHz (833 ps), for sensors that read lines at up to 140 kHz. A 140 kHz
+line has 8,571 cycles at 1.2 GHz, and with 5% kept for the clock's
+tolerance, as above, a line must be processed within 8,143 cycles. The
+bench's plan of 7,910 cycles a line binds first. Against release 2.0 it
+changes the following, and nothing else:
+
+=====================  ================================================================
+item                   release 3.0
+=====================  ================================================================
+``clk``                833 ps in func and bist; ``pclk`` 200 MHz and scan shift 100 MHz as before
+registers, ``ID``      unchanged, ``ID`` reads ``0x5EA1_0120``
+receiver link          unchanged at the pins, cycle for cycle, with one AND before ``in_valid_q`` and nothing before the data registers
+engine                 unchanged: no stage is added to the iteration loop, which turns around in 28 or 29 cycles as before
+blend                  one more stage between the lane and product stages of the blend pass (the partial products), outside the iteration loop
+pyramid builder        the column filter's tap flags registered per lane and the filtered words registered a cycle ahead, with the write timing unchanged
+cycles                 7,610 per line on the workload (the blend stage adds one cycle per seam), against 8,143 and the plan of 7,910; 2,627 for a BIST run at 833 ps, within 2,631
+ports, pins, outline   those of release 1.0, pin for pin
+layout                 a new implementation from synthesis to GDS on the release 1.0 floorplan, with new masks
+=====================  ================================================================
+
+The changes follow from the setup endpoints of the 2.0 sources synthesised
+and placed with the grade's constraints (``runs/speed_grade.rst``). The
+blend's feather and weight products were 13 by 9 bit
+multiplies in one stage, built by synthesis as carry chains 23 to 26 cells
+deep. Each now ends in a sum and a carry word one stage earlier, with one
+carry add left in the product stage. The builder's write data passed a tap
+multiplexer with 44 loads on its select, and its column accumulator a flag
+with 50. The solver (up to 75 ps short, 19 to 29 cells a stage), the
+accumulator's products, the lanes' interpolation and gain and the transport
+select missed by 16 to 75 ps at placement, but once the clock tree was built
+and the wires routed, the layout's sizing closed every one of them with over
+80 ps to spare, so their RTL stays as it was and the loop keeps its length.
+The receiver's port paths are closed in the layout too (see Floorplan and
+clocks of 3.0 below).
+
+A BIST run is a fixed number of ``clk`` cycles and a handshake on
+``pclk``. The controller spends 2,598 cycles in its states (one to start,
+8 and 8 quiet cycles before the march, the march's 2,560 operations, a flush
+of 4, and 8 and 8 quiet cycles and one restart after it), and its request
+synchronizer and the drain take about 3 more, so 2,601. The handshake (the
+bridge's arm and request states, the acknowledge synchronizer and the done
+register, seen by a testbench that polls ``bist_done`` on ``pclk``) takes
+three to five ``pclk`` cycles, 15 to 25 ns, by the phase of the clocks. The
+testbench counts the whole time over the ``clk`` period, so a run counts
+2,601 plus 18 to 30 cycles at 833 ps, at most 2,631, which is the grade's
+BIST goal. The testbench, whose clocks start together, counts 2,627 at
+0.833 ns; at the periods 1.25, 1.0, 0.625 and 0.5 ns it counts 2,614, 2,618,
+2,628 and 2,635, which puts the ``clk`` part at 2,598 to 2,601 cycles and
+the handshake at 17 to 20 ns.
+
+The change is the patch ``speed_grade/rtl.patch`` (with ``design.patch``),
+applied after the 2.0 patches by ``make speed-grade-sources``. The grade's
+design description gives ``clk`` 0.833 ns, so every bench, gate-level and
+mutant run sees the grade's ratio of six ``clk`` cycles to one ``pclk``
+cycle. The 1.2 testbench, model and vectors are used unchanged; the added
+stages change the engine's timing inside, so 3.0 and 2.0 differ cycle for
+cycle there, and the function is carried by the testbench against the model
+at RTL and gate level.
+
+Floorplan and clocks of 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline, power grid, macro places and pins are those of release 1.0, the
+pins read from the routed 1.0 block and fixed. The receiver's window is 833 -
+650 = 183 ps. At SS it loses 30 ps to uncertainty, the setup time, and the 5%
+derates on the clock paths of the port register and of the register that the
+budgets count from, which on a 340 ps LVT tree took 61 ps. The register
+tree is therefore built from SLVT buffers (about 270 ps at SS), the 54 port
+registers hang on a leaf of their own about 20 ps ahead of the registers'
+mean (the budgets allow 30), and the pin buffer and one delay cell per pin
+are sized together from setup at SS and hold at FF. The macros' clock lead is
+aimed at 60 ps, so that the macro inputs need no hold cells at FF while the
+write paths keep over 100 ps at SS.
+
+The targets are those of release 2.0 at 833 ps, and in addition at most 110
+mW on the workload at TT (estimate), line cycles within 8,143 and the bench's
+plan of 7,910, the turnaround within 40 cycles, BIST within the count derived
+above, and a worst clock slew at TT of at most 35 ps. The run record is
+``runs/speed_grade.rst``.

@@ -114,3 +114,88 @@ layout sets. The enables of the register-bank and macro clock gates have
 over 230 ps before the clock tree takes the gates' early clock from them,
 and the macro read and functional write paths over 470 ps. The BIST
 command into the macros has 324.9 ps.
+
+The RTL change
+--------------
+
+The solver, the accumulator and the lanes were each given to a restructuring
+pass, measured by the same placement as above and checked by the testbench
+against the model and by throwaway benches that drove the old and the new
+unit with random inputs.
+
+* The blend pass (``gain_blend.v``) now forms its feather and weight
+  products in two stages. The lane stage registers the feather and luma as
+  radix-4 digit selects and the masked error, a new partial stage reduces
+  each product to a sum and a carry word, and the product stage does one
+  carry add. The error sum adds lanes in pairs in the partial stage, and the
+  gain and offset update adders take one-hot seam selects registered beside
+  them. The pass is one cycle longer, once per seam, outside the iteration
+  loop. A first version without the new stage came out worse (weights at
+  -24.7 ps), because synthesis builds the adders as carry chains; the depth
+  had to fall.
+* The pyramid builder (``pyramid_builder.v``) keeps its write timing. Each
+  of its eight lanes has a registered copy of the column filter's tap flags
+  (50 loads before), and each filtered word is computed a cycle ahead into a
+  register of its own, which takes the 44-load tap multiplexer off the write
+  data path.
+* The accumulator and the lanes were restructured as carry-save partial
+  products with one adder a stage and one more lane stage, with the
+  transport select as one-hot copies registered from the sequencer's next
+  seam. That version passed the testbench at 7,656 cycles a line but grew
+  synthesis from 58,859 to 66,645 cells, moved the worst placement paths to
+  the lane-to-accumulator wire (-109.9 ps) and to the sequencer's new select
+  fan-out, and was not taken. The layout closes these units as they were in
+  2.0 (see below).
+* The solver was restructured over several versions (balanced stages,
+  carry-save terms before one adder); none converged with the testbench and
+  its random comparison in the time given, so the solver is 2.0's and the
+  layout closes it.
+
+``make speed-grade-measure``-style placement of the 3.0 RTL: the blend's
+groups are over +40 ps except a new lane-stage triple (+25.2 ps) and one
+feather digit (+39.8 ps); the builder's write data is at +64.6 ps.
+
+What the layout closes
+----------------------
+
+A first layout of the 2.0 sources at 833 ps with the 2.0 flow showed where
+the work lay. After routing, with the clock tree built, only the receiver's
+54 input paths and one solver path were under +30 ps at SS: the layout's
+sizing and buffering had closed every engine path that failed at placement,
+at an SLVT share of 19.3%. The receiver missed by 48.1 ps.
+
+The receiver's window is 833 - 650 = 183 ps. On the worst path the input
+delay counts from the registers' mean arrival at its late value (377.1 ps),
+the port register's clock came at its early value (305.6 ps), and two hold
+buffers (105 ps) sat on the pin net:
+
+.. code-block:: text
+
+   clock network delay (propagated)   377.1
+   input external delay               650.0   1027.1
+   hold15695/Y (HB2xp67)               40.2   1070.4
+   input82/Y (HB3xp67)                 64.8   1135.4   data arrival
+   clock clk (rise edge)              833.0
+   clock network delay (propagated)   305.6   1138.6
+   clock uncertainty                  -30.0
+   library setup time                 -21.3   1087.3   data required
+   slack                                       -48.1
+
+The 61 ps between the two clock values are the 5% derates on a 340 ps LVT
+tree and the register's place 7 ps before the mean, and the hold cells pay
+at SS about twice what they buy at FF. The attempts, read by sign-off where
+the last column says so and by the flow's extraction otherwise:
+
+=================================================  =============  ============  ========
+attempt                                            setup SS (ps)  hold FF (ps)  read by
+=================================================  =============  ============  ========
+2.0 flow at 833 ps                                 -48.1          met           flow
+1: SLVT port registers, budgets re-read on wires   -29.8          met           sign-off
+2: SLVT register tree (340 to 272 ps at SS)        -24.3          +9.2          flow
+2: and pin buffer and delay cell sized per pin     -9.5           +1.6          flow
+2: and the port registers on a leaf 20 ps ahead    +7.7           -0.5          sign-off
+2: with a 4 ps hold margin                         +3.7           +0.9          sign-off
+=================================================  =============  ============  ========
+
+The last line passed sign-off's slack (54 of 54) and clocks (24 of 24, port
+skew and clock slew included) checks on the 2.0 RTL.
