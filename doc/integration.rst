@@ -437,3 +437,32 @@ The macro clock gates take no scan enable, so the macros get no clock in
 scan shift, as the 1.0 macros got no useful one. The port budgets of the
 plain SDCs count from a register near the mean, as before, and the
 integration figures of the earlier sections are those of release 1.0.
+
+Release 3.0
+-----------
+
+Release 3.0 is the 1.2 GHz speed grade of release 2.0: the same function,
+register map, macro clock gates and receiver link, with ``clk`` at 833 ps.
+It is a new implementation with new masks on every layer, on the die, pins
+(layers, shapes, places and bus order), supply pins and routing keep-out of
+release 1.0, so it fits the top's floorplan in place of 1.0 or 2.0. The top
+must be timed again for it, and these items change:
+
+=========================  ==================================================================
+item                       release 3.0
+=========================  ==================================================================
+``clk``                    833 ps (1.2 GHz) in func and bist; the top's clock source, its constraints and the receiver's and ISP's clock at the pins follow; ``pclk`` 200 MHz and scan shift 100 MHz as before
+views                      in ``handoff/3.0/``, built by ``make speed-grade-final`` into ``build/speed_grade/final/views``; the plain SDCs state the 833 ps period and the 833 ps crossing and reset bounds
+``clk`` insertion          register mean 290.8 ps at SS and 188.4 ps at FF, midway arrivals on the flow's parasitics (2.0: 374.7 and 230.4), from an SLVT tree; a top balanced to the 1.0 or 2.0 views must be balanced again
+receiver registers         the 54 port registers of the receiver are clocked from a leaf of their own, about 25 ps before the registers' mean, within the 30 ps that the port budgets allow
+``pclk`` insertion         register mean 81.6 ps at SS and 50.1 ps at FF (2.0: 144.4 and 83.4)
+power                      more than 2.0's at the faster clock; the figure (estimate) is in ``runs/speed_grade.rst``, and the supply and IR drop must be checked again at the top with the grade's macro power (4.8 mW per 256x128 and 3.0 mW per 256x64 macro at full activity)
+scan chains                eight new chains (``build/speed_grade/6_cts_scan_chains.txt``), the spare flops among them
+=========================  ==================================================================
+
+What stays: the pins and outline, the register map and ``ID``
+(``0x5EA1_0120``), the receiver link at the pins cycle for cycle (``rx_ready``
+one beat ahead), the port budgets of 650 ps at the receiver and 450 ps at
+the ISP, and the APB and test pins. The line takes 7,610 cycles, so at 1.2
+GHz the block keeps up with lines of up to 140 kHz within the 5% that the
+specification keeps for the clock's tolerance.

@@ -146,10 +146,19 @@ unit with random inputs.
   the lane-to-accumulator wire (-109.9 ps) and to the sequencer's new select
   fan-out, and was not taken. The layout closes these units as they were in
   2.0 (see below).
-* The solver was restructured over several versions (balanced stages,
-  carry-save terms before one adder); none converged with the testbench and
-  its random comparison in the time given, so the solver is 2.0's and the
-  layout closes it.
+* The solver was restructured with one more stage (11 cycles): the
+  negation of the right-hand sums a stage earlier, the products as radix-4
+  Booth trees in carry-save form with one carry add each, a shift-based
+  normaliser for the determinant and a predecoded table index. It matched
+  the 2.0 solver bit for bit on about 3 million random input sets and on all
+  100,000 combinations of ten edge values, passed the testbench at 7,651
+  cycles a line, and took its worst placement path from -90.3 to +24.6 ps
+  for 821 more cells. One layout was built with it and the blend change
+  together, and sign-off's slack check then failed on the receiver alone
+  (rx_valid -5.2 ps, three more pins under 0), whose margin moves with every
+  new placement. There was no time for another layout, so 3.0 keeps the 2.0
+  solver, which the layout closes (see below), and the restructured solver
+  is not part of the release.
 
 ``make speed-grade-measure``-style placement of the 3.0 RTL: the blend's
 groups are over +40 ps except a new lane-stage triple (+25.2 ps) and one

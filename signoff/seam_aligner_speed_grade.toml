@@ -49,6 +49,19 @@ max = 8143
 figure = "bench_bist_cycles"
 max = 2631
 
+# Each committed hand-off view of 3.0 equals the one just built
+[[rebuilt]]
+committed = "handoff/3.0/seam_aligner.lef"
+built = "build/speed_grade/final/views/seam_aligner.lef"
+
+[[rebuilt]]
+committed = "handoff/3.0/seam_aligner_*.lib"
+built = "build/speed_grade/final/views/seam_aligner_*.lib"
+
+[[rebuilt]]
+committed = "handoff/3.0/seam_aligner_*.sdc"
+built = "build/speed_grade/final/views/seam_aligner_*.sdc"
+
 # Modes: the functional paths, scan shift, and the BIST paths through the
 # test multiplexers, with the core clock at 833 ps
 [[mode]]
