@@ -489,3 +489,21 @@ netlist at gate level (24 of 24 items of gatesim). ``make
 low-power-rtl-equiv`` proves the 2.0 synthesis equal to the 1.2 RTL with
 each macro gate made a buffer, which leaves the macro clock pins as the
 only difference.
+
+Release 3.0
+-----------
+
+Release 3.0 runs the 2.0 function with ``clk`` at 833 ps. The grade's
+design description gives that period, so the testbench, its gate-level runs
+and the mutant runs all see six ``clk`` cycles to one ``pclk`` cycle, and
+the 1.2 testbench, model and vectors are used unchanged. The blend pass is
+one cycle longer, which the testbench takes as it takes any latency inside
+the block, since it checks each strip and record against the model by
+content and order, not by cycle.
+
+The sign-off run of the 3.0 sources in CI (commit ``ed487db``) gives
+``bench_line_cycles`` 7,610 and ``bench_bist_cycles`` 2,627 (goals 8,143
+and 2,631), 99.10% of lines and 97.97% of branches, 28 of 30 mutants caught
+(two more proved equivalent) and 20 of 20 control mutants. The two
+survivors are of the kinds listed above: the stale end of a reference row
+buffer, and a slice's reference data clock gate held enabled.

@@ -196,6 +196,17 @@ for {set pass 0} {$pass < 5} {incr pass} {
     }
 }
 
+# A chain that swings between two lengths ends the passes with buffers added
+# after the last measurement and not yet wired in. They go again, which
+# leaves the chain that was measured last.
+while {[llength $delays] > 0 && [[[lindex $delays end] findITerm A] getNet] eq "NULL"} {
+    set delay [lindex $delays end]
+    set output [[$delay findITerm Y] getNet]
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $output
+    set delays [lrange $delays 0 end-1]
+}
+
 # Register tree trim
 # The macro branch's feed and chain load the clock port's net and move the
 # registers' mean again, by several ps, and one delay buffer is a step of
