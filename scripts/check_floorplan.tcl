@@ -182,7 +182,8 @@ if {[llength $reported] == 0} {
 
 # Buffers, hold cells and inverters on a chain, such as one at a scan port or
 # those that timing repair puts on a flop's output, are passed through when
-# no scan pin hangs on the net itself.
+# no scan pin hangs on the net itself. Timing repair uses the clock inverters
+# (CKINVDC) on data nets too.
 proc next_load {net} {
     set buffers {}
     foreach term [$net getITerms] {
@@ -191,7 +192,7 @@ proc next_load {net} {
         if {$pin eq "SI" || ($pin eq "D" && [string match DLL* $master]) || ($pin eq "A" && [string match scan_out_gate_* [[$term getInst] getName]])} {
             return $term
         }
-        if {$pin eq "A" && [regexp {^(BUF|HB|INV)} $master]} {
+        if {$pin eq "A" && [regexp {^(BUF|HB|INV|CKINV)} $master]} {
             lappend buffers [$term getInst]
         }
     }
