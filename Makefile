@@ -1564,7 +1564,8 @@ $(SG_DIR)/4_scan.v: $(SG_DIR)/4_scan.odb flow/stages/4_scan_netlist.tcl
 	$(SG_ENV) BUILD_DIR=$(SG_DIR) NETLIST=$(SG_DIR)/1_synth.v $(PNR) -log $(SG_DIR)/logs/4_scan_netlist.log \
 	  flow/stages/4_scan_netlist.tcl > /dev/null || { tail -20 $(SG_DIR)/logs/4_scan_netlist.log; exit 1; }
 
-.PHONY: speed-grade-place speed-grade-cts speed-grade-global-route speed-grade-route speed-grade-endpoints
+.PHONY: speed-grade-place speed-grade-cts speed-grade-global-route speed-grade-route speed-grade-endpoints \
+	speed-grade-endpoints-final
 speed-grade-place: $(SG_DIR)/4_scan.odb
 speed-grade-cts: $(SG_DIR)/6_cts.odb
 speed-grade-global-route: $(SG_DIR)/7_global_route.odb
@@ -1573,6 +1574,15 @@ speed-grade-route: $(SG_DIR)/10_final.odb
 speed-grade-endpoints: $(SG_DIR)/3_place.odb
 	$(call sg_endpoints,$(SG_DIR))
 	cat $(SG_DIR)/reports/endpoints.rst
+
+# The same table on the release layout, after the RTL change: the routed and
+# hold-repaired block with its propagated clocks and the flow's extraction
+speed-grade-endpoints-final: speed-grade-final
+	$(SG_ENV) BUILD_DIR=$(SG_FINAL) ENDPOINT_STAGE=10_final ENDPOINT_SPEF=$(SG_FINAL)/final.spef ENDPOINT_SLACK_PS=100 \
+	  ENDPOINT_OUT=$(SG_FINAL)/reports/endpoints.tsv $(PNR) -log $(SG_FINAL)/logs/endpoints.log scripts/endpoint_table.tcl \
+	  > /dev/null || { tail -20 $(SG_FINAL)/logs/endpoints.log; exit 1; }
+	$(PYTHON_EXE) scripts/endpoint_table.py $(SG_FINAL)/reports/endpoints.tsv > $(SG_FINAL)/reports/endpoints.rst
+	cat $(SG_FINAL)/reports/endpoints.rst
 
 # Hold ECO on sign-off's parasitics, as in 2.0: the release layout goes to
 # build/speed_grade/final under the names of a final stage.
@@ -1586,14 +1596,24 @@ $(SG_DIR)/.signoff_parasitics.done: $(SG_DIR)/10_final.odb
 
 $(SG_DIR)/.11_hold_signoff.inputs: $(SG_DIR)/.signoff_parasitics.done FORCE
 	@{ sha256sum $(SG_DIR)/10_final.odb $(SG_PARASITICS)/parasitics/SS.spef $(SG_PARASITICS)/parasitics/FF.spef \
-	  $(SG_HOLD_SCRIPT) $(SG_FLOW_SCRIPTS) $(SDC_FILE); echo $(SG_PERIOD_PS); } | sha256sum > $@.new
+	  $(SG_PARASITICS)/parasitics/TT.spef $(SG_SLEW_SCRIPT) $(SG_HOLD_SCRIPT) $(SG_FLOW_SCRIPTS) $(SDC_FILE); \
+	  echo $(SG_PERIOD_PS) $(SG_CLOCK_SLEW_LIMIT_PS); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 SG_HOLD_SCRIPT := flow/speed_grade/stages/11_hold_signoff.tcl
+# The clock slew limit at TT is 35 ps; the buffers are listed 1 ps inside it.
+SG_SLEW_SCRIPT := flow/speed_grade/stages/11_clock_slew.tcl
+SG_CLOCK_SLEW_LIMIT_PS := 34
 
 $(SG_FINAL)/10_final.odb: $(SG_DIR)/.11_hold_signoff.inputs
 	mkdir -p $(SG_FINAL)/logs $(SG_FINAL)/reports
 	$(SG_ENV) BUILD_DIR=$(SG_DIR) NETLIST=$(SG_DIR)/1_synth.v ECO_PARASITICS_DIR=$(SG_PARASITICS)/parasitics \
+	  CLOCK_SLEW_OUT=$(SG_DIR)/reports/clock_slew_sizes.txt CLOCK_SLEW_LIMIT_PS=$(SG_CLOCK_SLEW_LIMIT_PS) \
+	  $(PNR) -log $(SG_DIR)/logs/11_clock_slew.log $(SG_SLEW_SCRIPT) > /dev/null \
+	  || { tail -20 $(SG_DIR)/logs/11_clock_slew.log; exit 1; }
+	@grep "^clock_slew:" $(SG_DIR)/logs/11_clock_slew.log
+	$(SG_ENV) BUILD_DIR=$(SG_DIR) NETLIST=$(SG_DIR)/1_synth.v ECO_PARASITICS_DIR=$(SG_PARASITICS)/parasitics \
+	  CLOCK_SLEW_LIST=$(SG_DIR)/reports/clock_slew_sizes.txt \
 	  $(PNR) -log $(SG_DIR)/logs/11_hold_signoff.log $(SG_HOLD_SCRIPT) > /dev/null \
 	  || { tail -20 $(SG_DIR)/logs/11_hold_signoff.log; exit 1; }
 

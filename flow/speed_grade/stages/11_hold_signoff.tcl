@@ -23,6 +23,18 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# Clock buffers that the TT session listed for slew
+set slew_list [open $::env(CLOCK_SLEW_LIST)]
+foreach line [split [read $slew_list] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
+    }
+    lassign $line name master
+    replace_cell [get_cells $name] $master
+    puts "hold_signoff: $name resized to $master for clock slew"
+}
+close $slew_list
 unset_dont_use $hold_cells
 source $flow_dir/speed_grade/receiver.tcl
 resize_receiver_cells 2.2
