@@ -8,7 +8,7 @@
 # Port delays count from one register clock pin of each clock, the one nearest the mean
 # arrival of the registers at SS and FF together. Its arrival, midway between early and
 # late, with the mean in parentheses:
-#   clk   u_regs/stretch_q[2]$_DFFE_PP_/CLK  SS 271.9 ps (272.0), FF 177.7 ps (177.7)
+#   clk   u_regs/stretch_q[2]$_DFFE_PP_/CLK  SS 271.9 ps (271.9), FF 177.7 ps (177.7)
 #   pclk  u_apb/request_wdata_q[17]$_DFF_P_/CLK  SS 74.5 ps (74.2), FF 45.8 ps (46.1)
 
 current_design seam_aligner
