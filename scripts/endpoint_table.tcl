@@ -19,6 +19,9 @@ if {[info exists ::env(ENDPOINT_SPEF)]} {
     set ::clock_tree_built 1
     load_stage $::env(ENDPOINT_STAGE)
     read_spef $::env(ENDPOINT_SPEF)
+    # The port budgets count from the register nearest the clock mean on
+    # these wires, as the routed stages and sign-off take them.
+    read_constraints
 } else {
     load_stage $::env(ENDPOINT_STAGE)
     estimate_parasitics -placement
