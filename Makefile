@@ -1565,7 +1565,7 @@ $(SG_DIR)/4_scan.v: $(SG_DIR)/4_scan.odb flow/stages/4_scan_netlist.tcl
 	  flow/stages/4_scan_netlist.tcl > /dev/null || { tail -20 $(SG_DIR)/logs/4_scan_netlist.log; exit 1; }
 
 .PHONY: speed-grade-place speed-grade-cts speed-grade-global-route speed-grade-route speed-grade-endpoints \
-	speed-grade-endpoints-final
+	speed-grade-endpoints-final speed-grade-receiver-report
 speed-grade-place: $(SG_DIR)/4_scan.odb
 speed-grade-cts: $(SG_DIR)/6_cts.odb
 speed-grade-global-route: $(SG_DIR)/7_global_route.odb
@@ -1574,6 +1574,15 @@ speed-grade-route: $(SG_DIR)/10_final.odb
 speed-grade-endpoints: $(SG_DIR)/3_place.odb
 	$(call sg_endpoints,$(SG_DIR))
 	cat $(SG_DIR)/reports/endpoints.rst
+
+# The receiver's port paths and the macro clock lead on the release layout,
+# on the flow's extraction
+speed-grade-receiver-report: speed-grade-final
+	$(SG_ENV) BUILD_DIR=$(SG_FINAL) REPORT_STAGE=10_final REPORT_SPEF=$(SG_FINAL)/final.spef \
+	  REPORT_OUT=$(SG_FINAL)/reports/receiver.tsv $(PNR) -log $(SG_FINAL)/logs/receiver.log scripts/receiver_report.tcl \
+	  > /dev/null || { tail -20 $(SG_FINAL)/logs/receiver.log; exit 1; }
+	$(PYTHON_EXE) scripts/receiver_table.py $(SG_FINAL)/reports/receiver.tsv > $(SG_FINAL)/reports/receiver.rst
+	cat $(SG_FINAL)/reports/receiver.rst
 
 # The same table on the release layout, after the RTL change: the routed and
 # hold-repaired block with its propagated clocks and the flow's extraction
