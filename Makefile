@@ -1,5 +1,9 @@
 # seam_aligner: synthesis, layout, hand-off views and sign-off
 
+# The flow scripts' copy of the ASAP7 platform, where the machine's
+# environment doesn't name it
+export FLOW_HOME ?= /opt/orfs/flow
+
 include tools/tools.mk
 -include tools/checks.mk
 
