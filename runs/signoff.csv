@@ -63,3 +63,19 @@ seam_aligner_low_power,setup_slack_ns,0.075573
 seam_aligner_low_power,synth_cells,57434
 seam_aligner_low_power,timed_endpoints,91417
 seam_aligner_low_power,wire_length_um,640266
+seam_aligner_speed_grade,bench_bist_cycles,2627
+seam_aligner_speed_grade,bench_line_cycles,7610
+seam_aligner_speed_grade,cell_area_um2,11034.5
+seam_aligner_speed_grade,core_area_um2,53719.9
+seam_aligner_speed_grade,die_area_um2,55862.5
+seam_aligner_speed_grade,excepted_endpoints,5837
+seam_aligner_speed_grade,exceptions,26
+seam_aligner_speed_grade,hold_slack_ns,0.0019
+seam_aligner_speed_grade,max_delays_ns,0.833
+seam_aligner_speed_grade,multicycles,15
+seam_aligner_speed_grade,period_ns,0.833
+seam_aligner_speed_grade,power_mw,100.953
+seam_aligner_speed_grade,setup_slack_ns,0.00109
+seam_aligner_speed_grade,synth_cells,59520
+seam_aligner_speed_grade,timed_endpoints,95110
+seam_aligner_speed_grade,wire_length_um,662418
