@@ -86,7 +86,7 @@ VIEW_CORNERS := slow typical fast
 VIEW_DIR := $(BUILD_DIR)/views
 VIEW_INPUTS := flow/stages/11_sdc.tcl flow/stages/11_views.tcl flow/$(BLOCK)/setup.tcl scripts/sdc_record.tcl $(SDC_FILE)
 
-$(VIEW_DIR)/.done: $(BUILD_DIR)/10_final.gds $(VIEW_INPUTS)
+$(VIEW_DIR)/.done: $(BUILD_DIR)/10_final.gds $(VIEW_INPUTS) $(VIEW_SPEF_SLOW) $(VIEW_SPEF_FAST)
 	rm -rf $(VIEW_DIR) $(BUILD_DIR)/reports/views
 	mkdir -p $(VIEW_DIR) $(BUILD_DIR)/reports/views
 	for mode in $(VIEW_MODES); do \
@@ -1645,8 +1645,24 @@ SG_FINAL_MAKE = CLK_PERIOD_PS=$(SG_PERIOD_PS) $(MAKE) --no-print-directory BUILD
 SG_RESET_X = RESET_X_SOURCES="$(SG_RTL_FILES) tb/sram/fakeram_256x128.v tb/sram/fakeram_256x64.v tb/cells/kit_cells.v $(LP_CELLS) $(SG_CELLS)"
 
 .PHONY: speed-grade-final speed-grade-handoff speed-grade-ci signoff-speed-grade
-speed-grade-final: $(SG_FINAL)/10_final.gds
-	$(SG_FINAL_MAKE) views
+# The plain SDCs count the port budgets from the register nearest the clock
+# mean, and the receiver's window is narrow, so they are written on sign-off's
+# extraction of the release layout: on the flow's, the reference register's
+# arrival lay 2.4 ps from sign-off's budget and the read-back failed.
+SG_FINAL_PARASITICS := $(SG_DIR)/final_parasitics
+
+$(SG_DIR)/.final_parasitics.inputs: $(SG_FINAL)/10_final.gds FORCE
+	@sha256sum $(SG_FINAL)/10_final.def signoff/$(BLOCK)_speed_grade.toml | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SG_DIR)/.final_parasitics.done: $(SG_DIR)/.final_parasitics.inputs
+	signoff run signoff/$(BLOCK)_speed_grade.toml --only parasitics -j $(FLOW_THREADS) --out $(SG_FINAL_PARASITICS) \
+	  > $(SG_DIR)/logs/final_parasitics.log 2>&1 || { tail -5 $(SG_DIR)/logs/final_parasitics.log; exit 1; }
+	touch $@
+
+speed-grade-final: $(SG_FINAL)/10_final.gds $(SG_DIR)/.final_parasitics.done
+	VIEW_SPEF_SLOW=$(SG_FINAL_PARASITICS)/parasitics/SS.spef VIEW_SPEF_FAST=$(SG_FINAL_PARASITICS)/parasitics/FF.spef \
+	  $(SG_FINAL_MAKE) views
 	CLOCK_DEF=$(SG_FINAL)/10_final.def SPEF_SLOW=$(SG_FINAL)/final.spef SPEF_FAST=$(SG_FINAL)/final.spef \
 	  $(call run_layout_script,scripts/report_clock_tree.tcl) > $(SG_DIR)/reports/clock_tree.txt
 	@grep "^slow\|^fast" $(SG_DIR)/reports/clock_tree.txt

@@ -9,11 +9,17 @@ set work_dir $build_dir/reports/views
 file mkdir $view_dir $work_dir
 
 # Slow and fast are loaded together, so that the reference pin that the
-# budgets count from lies near the mean arrival at both corners.
+# budgets count from lies near the mean arrival at both corners. The
+# parasitics are the flow's extraction, or sign-off's of each corner where
+# VIEW_SPEF_SLOW and VIEW_SPEF_FAST name them.
 read_db $build_dir/10_final.odb
 uplevel #0 [list source $flow_dir/$::env(FLOW_BLOCK)/setup.tcl]
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/final.spef
+foreach {corner variable} {slow VIEW_SPEF_SLOW fast VIEW_SPEF_FAST} {
+    set spef $build_dir/final.spef
+    if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+        set spef $::env($variable)
+    }
+    read_spef -corner $corner $spef
 }
 
 # Source constraints, recorded as they are set
