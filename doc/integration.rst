@@ -453,9 +453,9 @@ item                       release 3.0
 =========================  ==================================================================
 ``clk``                    833 ps (1.2 GHz) in func and bist; the top's clock source, its constraints and the receiver's and ISP's clock at the pins follow; ``pclk`` 200 MHz and scan shift 100 MHz as before
 views                      in ``handoff/3.0/``, built by ``make speed-grade-final`` into ``build/speed_grade/final/views``; the plain SDCs state the 833 ps period and the 833 ps crossing and reset bounds
-``clk`` insertion          register mean 290.8 ps at SS and 188.4 ps at FF, midway arrivals on the flow's parasitics (2.0: 374.7 and 230.4), from an SLVT tree; a top balanced to the 1.0 or 2.0 views must be balanced again
-receiver registers         the 54 port registers of the receiver are clocked from a leaf of their own, about 25 ps before the registers' mean, within the 30 ps that the port budgets allow
-``pclk`` insertion         register mean 81.6 ps at SS and 50.1 ps at FF (2.0: 144.4 and 83.4)
+``clk`` insertion          register mean 275.1 ps at SS and 180.8 ps at FF, midway arrivals on sign-off's parasitics as the plain SDC's header gives them (2.0: 347.1 and 214.4, on the flow's), from an SLVT tree; sign-off reads 275.3 ps at SS (2.0: 349.5); a top balanced to the 1.0 or 2.0 views must be balanced again
+receiver registers         the 54 port registers of the receiver are clocked from a leaf of their own, 22 to 26 ps before the registers' mean at SS, within the 41.7 ps (5% of the period) that sign-off's port skew check allows (24.1 ps)
+``pclk`` insertion         register mean 73.8 ps at SS and 45.9 ps at FF in the plain SDC's header (2.0: 133.6 and 77.5)
 power                      more than 2.0's at the faster clock; the figure (estimate) is in ``runs/speed_grade.rst``, and the supply and IR drop must be checked again at the top with the grade's macro power (4.8 mW per 256x128 and 3.0 mW per 256x64 macro at full activity)
 scan chains                eight new chains (``build/speed_grade/6_cts_scan_chains.txt``), the spare flops among them
 =========================  ==================================================================

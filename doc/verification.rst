@@ -507,3 +507,20 @@ and 2,631), 99.10% of lines and 97.97% of branches, 28 of 30 mutants caught
 (two more proved equivalent) and 20 of 20 control mutants. The two
 survivors are of the kinds listed above: the stale end of a reference row
 buffer, and a slice's reference data clock gate held enabled.
+
+The record run of the release layout (``runs/speed_grade.rst``, Sign-off)
+gives the same figures, and its gate-level check passed 24 of 24: the
+twelve runs on the 3.0 synthesis and on the routed netlist, each from three
+random start states and from all ones, the BIST run over the 20 macros and
+the BIST fault run among them. Its equivalence check proved the routed
+netlist equal to the synthesised one (6 of 6), and its RTL check proved
+the synthesis's 177 outputs and 13,938 of its 14,963 registers' next states
+equal to the 3.0 RTL and found no difference in 64 random runs of 20,000
+cycles; the other 1,025 are matched by that random simulation alone (in
+1.0 about 1,040 such points were the blend lanes'; which they are in 3.0
+was not traced). CI's proof of the stitched 3.0 netlist against the
+3.0 RTL (``make speed-grade-ci``) passed. The reset check on the routed
+netlist found every control output known 400 cycles after reset. The
+function of 3.0 differs from 2.0's cycle for cycle inside the blend, which
+is one cycle longer a seam, so no proof relates the two: the testbench
+against the model, at RTL and on both netlists, carries the function.

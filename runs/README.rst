@@ -34,6 +34,13 @@ release 1.2            3b88730  sign-off   +75.9     0         +1.0       0     
 DRC 2.0, five seeds    7f7b71f  drc        -         -         -          -         0           seeds 1 to 5 on the recorded layout, 50% of the die with the default
 release 2.0            ab80e3e  sign-off   +75.6     0         +2.1       0         0           fresh clone, --release; PASS, 31 passed, record 18 of 18
 release run, all four  ab80e3e  sign-off   -         -         -          -         0           1.0, 1.1 and 2.0 PASS; 1.2 FAIL on frozen layer/M1 only (tool row)
+3.0 measure            cf837dc  placement  -75.1     -         -          -         -           2.0 sources at 833 ps; 155 ends fail, 58,859 cells
+3.0 check              0646a28  sign-off   +1.3      0         +2.1       0         not run     --only clocks,slack,structure; FAIL clock slew 35.4 ps at TT
+3.0 slew ECO           bf6ebb4  sign-off   +1.1      0         +1.9       0         not run     --only clocks,slack,structure; PASS, slew 32.2 ps
+3.0, recorded          2fbe091  sign-off   +1.1      0         +1.9       0         0           PASS with --record; 100.95 mW; SDC read-back +2.37 ps, failed
+DRC 3.0, five seeds    2fbe091  drc        -         -         -          -         0           seeds 1 to 5 on the release layout, 50% of the die with the default
+release run, first     2fbe091  sign-off   -         -         -          -         0           1.0, 1.1, 2.0 PASS; 1.2 FAIL (tool row); 3.0 refused --record with --release
+release run, all five  9d5ed0c  sign-off   +1.1      0         +1.9       0         0           fresh clone, --release; 1.0, 1.1, 2.0, 3.0 PASS; 1.2 FAIL on layer/M1 only (tool row)
 =====================  =======  =========  ========  ========  =========  ========  ==========  ===============================================
 
 Sign-off 2 missed only in shift mode (``scan_out[7]`` under a crossing bound);
