@@ -319,6 +319,7 @@ are in :doc:`interface` (Memory BIST, Registers).
 
 A run from idle takes 2,618 ``clk`` cycles from the register write to
 ``bist_done`` on the RTL (figure ``bench_bist_cycles`` of the release run).
+A start by ``bist_start`` takes up to one ``pclk`` cycle more.
 At gate level the release run's gate simulation ran the ``bist``,
 ``bist_fault`` and ``bist_traffic`` tests on the synthesized and on the
 routed netlist, and each passed from three random start states and from all

@@ -67,15 +67,19 @@ Strip order
 A line is ten strips in this order: seam 0 left, seam 0 right, seam 1 left,
 seam 1 right, and so on to seam 4 right. A strip is 16 beats of 4 pixels, and
 ``rx_last`` is high on its 16th beat only. ``rx_seam`` and ``rx_side`` are the
-same on all beats of a strip.
+same on all beats of a strip. Beat ``b`` of a strip carries its pixels ``4b``
+to ``4b + 3``, pixel ``4b + i`` in bits ``12i + 11:12i``, on ``rx_data`` and
+``isp_strip_data`` alike.
 
 The receiver stage checks the order. A beat whose seam or side is not the one
 expected, or a ``rx_last`` on any beat but the 16th (or missing on the 16th),
 is an order error. The block then sets ``STATUS.order_error``, drops the line
 in progress, and accepts and discards beats up to and including a beat with
-``rx_last = 1``, ``rx_seam = 4`` and ``rx_side = 1``. The next beat is taken as
-the first beat of seam 0 left of a new line. A dropped line does not count: the
-next complete line takes its number.
+``rx_last = 1``, ``rx_seam = 4`` and ``rx_side = 1``, which ends the discard.
+The beat with the error is the first one discarded, and it ends the discard
+itself when it is such a beat. The next beat is taken as the first beat of
+seam 0 left of a new line. A dropped line does not count: the next complete
+line takes its number.
 
 After a core reset the receiver stage is in the same discarding state, because
 it cannot know where in a line the sensor is. A sensor that restarts at seam 0
@@ -129,8 +133,9 @@ Line budget
 
 With lines offered back to back, the block paces the receiver through
 ``rx_ready``. In steady state the number of ``clk`` cycles between the accepted
-first beats of consecutive lines must stay at or below 9,500 (the line time at
-100 kHz is 10,000 cycles).
+first beats of consecutive lines must stay at or below 9,500 at 1.0 GHz
+(10,000 cycles at 100 kHz), and at or below 8,143 in release 3.0 at 1.2 GHz
+(8,571 cycles at 140 kHz).
 
 Memory sharing
 ~~~~~~~~~~~~~~
@@ -198,20 +203,25 @@ An APB reset clears the APB side (bridge, ``BIST_*`` status, ``bist_done``,
 that was open is lost. A write whose request the core had already seen takes
 effect. The first access after ``presetn`` has been high for two ``pclk``
 edges completes normally. A BIST run in progress finishes in the core, but its
-result is not reported.
+result is not reported. A start made before that run has ended in the core is
+answered by it.
 
 Memory BIST
 -----------
 
 A BIST run is started by writing 1 to ``BIST_CONTROL.start`` or by a rising
 edge on ``bist_start`` (sampled on ``pclk``). A start while a run is pending
-or running is ignored.
+or running is ignored. Edges of ``bist_start`` while ``presetn`` is low are
+ignored, and a level that is high when the APB reset ends is no edge.
 
 The core then stops the receiver at the end of the current line, finishes
 every accepted line (estimates, blends and records) and waits until both ISP
-links are empty. Only then does it switch the macros to the BIST inputs. The
-macro enables are held inactive for 8 cycles before and after each switch of
-the test multiplexers, so that a late select can never meet an access.
+links are empty. Only then does it switch the macros to the BIST inputs. A
+sensor that stops inside a line, or an ISP that stops taking outputs, keeps
+the run pending for as long. A receiver that is discarding stops at once and
+goes on discarding after the run. The macro enables are held inactive for 8
+cycles before and after each switch of the test multiplexers, so that a late
+select can never meet an access.
 
 The controller runs March C- on all 20 macros in parallel, with all-zero and
 all-one words:
@@ -219,9 +229,10 @@ all-one words:
 A read compares the whole word; any mismatch sets that macro's sticky fail
 flag. A run takes about 2,600 cycles from the switch to the end.
 
-After the run the fill count is zero and the receiver resumes at a line
-boundary; the first-lines rule applies as after a reset. ``bist_done`` rises
-and ``bist_fail`` shows the result, both on ``pclk``.
+The fill count goes to zero when the run ends, and the refill starts then.
+The receiver resumes at a line boundary, and the first-lines rule applies as
+after a reset. ``bist_done`` rises and ``bist_fail`` shows the result, both
+on ``pclk``.
 
 =================  ===========================================
 ``bist_fail`` bit  macro
@@ -239,9 +250,11 @@ The APB slave decodes ``paddr[11:0]``; the APB side owns ``0x000`` to
 ``0x00F`` and passes every other address to the core. APB-side registers
 complete with no wait state. A core register completes when the core's
 acknowledge comes back through the synchronizers, 5 or 6 ``pclk`` cycles from
-the setup phase. An unmapped or unaligned address, or a seam number above 4,
-completes with ``pslverr = 1`` and no effect. A write to a read-only register
-is ignored without error, and a write-only register reads 0. Starting a BIST
+the edge that starts the setup phase to the edge that completes the transfer
+(3 or 4 wait states), at the rated clocks. An unmapped or unaligned address,
+or a seam number above 4, completes with ``pslverr = 1`` and no effect. A
+write to a read-only register is ignored without error, and a write-only
+register reads 0. Bits that the table does not name read 0. Starting a BIST
 run clears ``done``, ``aborted`` and the fail flags, so they read 0 while it
 runs.
 
@@ -344,23 +357,23 @@ writes ``SEAM_HOLD`` with bit ``s`` and bit 8 set (0x104 for seam 2).
 Requests that meet
 ------------------
 
-================================================  ===============================================
-case                                              outcome
-================================================  ===============================================
-receiver write and engine read, one macro         cannot happen (schedule); write wins
-builder and engine, one pyramid bank              cannot happen (builder runs on another seam)
-APB access during a core reset                    ``pslverr``, no effect
-BIST start during traffic                         receiver stops at the line end; all accepted lines finish and drain first
-BIST start while a run is busy                    ignored
-APB start and ``bist_start`` in one cycle         one run
-INIT write while a seam estimates                 takes effect after the next reset or BIST run
-``STATUS_CLEAR`` and a new order error            the error stays set
-``SEAM_HOLD`` write during a seam's line          takes effect at the seam's next line start; the line in flight keeps its sampled bit
-``gain_only`` changed during a seam's line        takes effect at the seam's next line start, with the hold bit; the line in flight keeps both sampled bits
-``gain_only`` set with no hold bit set            no effect on any line; the bit reads back as written
-``SEAM_HOLD`` write during a refill               a seam whose bit is set stops following ``INIT_*`` and keeps the values loaded so far
-BIST start with seams held                        held seams keep their state across the run; the others are refilled from ``INIT_*``
+=================================================  ===============================================
+case                                               outcome
+=================================================  ===============================================
+receiver write and engine read, one macro          cannot happen (schedule); write wins
+builder and engine, one pyramid bank               cannot happen (builder runs on another seam)
+APB access during a core reset                     ``pslverr``, no effect
+BIST start during traffic                          receiver stops at the line end; all accepted lines finish and drain first
+BIST start while a run is busy                     ignored
+APB start and ``bist_start`` in one cycle          one run
+INIT write while a seam estimates                  takes effect at the refill after the next BIST run; a core reset clears it
+``STATUS_CLEAR`` and a new order error             the error stays set
+``SEAM_HOLD`` write during a seam's line           takes effect at the seam's next line start; the line in flight keeps its sampled bit
+``gain_only`` changed during a seam's line         takes effect at the seam's next line start, with the hold bit; the line in flight keeps both sampled bits
+``gain_only`` set with no hold bit set             no effect on any line; the bit reads back as written
+``SEAM_HOLD`` write during a refill                a seam whose bit is set stops following ``INIT_*`` and keeps the values loaded so far
+BIST start with seams held                         held seams keep their state across the run; the others are refilled from ``INIT_*``
 BIST start with a seam held and ``gain_only`` set  as with ``gain_only`` clear: the held seam keeps its displacement, gain and offset across the run
-core reset alone during a ``SEAM_HOLD`` access    ``pslverr`` or the normal result, as for any core register; the register reads 0 after the reset
-APB reset alone during a ``SEAM_HOLD`` access     the access is lost or its write takes effect, as for any core register; the register keeps its value
-================================================  ===============================================
+core reset alone during a ``SEAM_HOLD`` access     ``pslverr`` or the normal result, as for any core register; the register reads 0 after the reset
+APB reset alone during a ``SEAM_HOLD`` access      the access is lost or its write takes effect, as for any core register; the register keeps its value
+=================================================  ===============================================

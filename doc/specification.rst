@@ -441,7 +441,9 @@ testbench counts the whole time over the ``clk`` period, so a run counts
 BIST goal. The testbench, whose clocks start together, counts 2,627 at
 0.833 ns; at the periods 1.25, 1.0, 0.625 and 0.5 ns it counts 2,614, 2,618,
 2,628 and 2,635, which puts the ``clk`` part at 2,598 to 2,601 cycles and
-the handshake at 17 to 20 ns.
+the handshake at 17 to 20 ns. A start by ``bist_start`` takes up to one
+``pclk`` cycle more (2,635 cycles at 833 ps and 2,630 at 1.0 GHz, against
+2,627 and 2,618 by register).
 
 The change is the patch ``speed_grade/rtl.patch`` (with ``design.patch``),
 applied after the 2.0 patches by ``make speed-grade-sources``. The grade's
