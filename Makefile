@@ -267,7 +267,7 @@ power-sources: $(BUILD_DIR)/10_final.odb
 
 # Continuous integration
 # The steps run in this order and the first failure ends the run. The released
-# configurations get their lock, design and bench checks; release 3.0, the one
+# configurations get their lock, design and bench checks; release 3.1, the one
 # in work, gets coverage and mutants too, and its flow runs through scan
 # stitching, whose netlist the checks read. It takes its pins from the routed
 # 1.0 block, so 1.0 is built to the end.
@@ -283,9 +283,12 @@ ci:
 	$(MAKE) --no-print-directory low-power-sources
 	signoff run signoff/$(BLOCK)_low_power.toml --only lock,design,bench -j $(FLOW_THREADS) --out $(CI_SIGNOFF_DIR)-low-power
 	$(MAKE) --no-print-directory speed-grade-sources
-	signoff run signoff/$(BLOCK)_speed_grade.toml --only lock,design,bench,mutants,coverage -j $(FLOW_THREADS) \
+	signoff run signoff/$(BLOCK)_speed_grade.toml --only lock,design,bench -j $(FLOW_THREADS) \
 	  --out $(CI_SIGNOFF_DIR)-speed-grade
-	$(MAKE) --no-print-directory speed-grade-ci
+	$(MAKE) --no-print-directory mend-sources
+	signoff run signoff/$(BLOCK)_mend.toml --only lock,design,bench,mutants,coverage -j $(FLOW_THREADS) \
+	  --out $(CI_SIGNOFF_DIR)-mend
+	$(MAKE) --no-print-directory mend-ci
 	@echo "ci: passed in $$(($$(date +%s) - $(CI_START))) s"
 
 # Every release is built and judged, each sign-off run in a folder of its
@@ -1708,3 +1711,167 @@ signoff-speed-grade: speed-grade-final
 	$(SG_FINAL_MAKE) check-views-timing SIGNOFF_REPORT=$(SIGNOFF_SG_OUT)/report.json
 
 include low_power/checks.mk
+
+# Release 3.1, the mended speed grade
+# The patches in mend/ apply after the 3.0 patches to a copy under
+# build/mend/src. The layout is new, with the flow of 3.0 (FLOW_BLOCK
+# speed_grade), its outline, pins, pin order and clock.
+MD_DIR := build/mend
+MD_SRC := $(MD_DIR)/src
+MD_PATCHES := $(sort $(wildcard mend/*.patch))
+MD_RTL_FILES = $(sort $(wildcard $(MD_SRC)/rtl/*.v))
+
+.PHONY: mend-sources mend-synth
+
+$(MD_SRC)/.inputs: FORCE
+	@mkdir -p $(MD_SRC)
+	@find $(HOLD_COPIED) -type f | LC_ALL=C sort | xargs sha256sum | \
+	  cat - $(HOLD_PATCHES) $(GAIN_PATCHES) $(LP_PATCHES) $(LP_CELLS) $(SG_PATCHES) $(SG_CELLS) $(MD_PATCHES) | \
+	  sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(MD_SRC)/.done: $(MD_SRC)/.inputs
+	find $(MD_SRC) -mindepth 1 -maxdepth 1 ! -name .inputs -exec rm -rf {} +
+	mkdir -p $(MD_SRC)/tests
+	cp -r rtl tb model design.json $(MD_SRC)/
+	cp -r tests/cases $(MD_SRC)/tests/
+	for patch in $(HOLD_PATCHES) $(GAIN_PATCHES) $(LP_PATCHES) $(SG_PATCHES) $(MD_PATCHES); do \
+	  patch -d $(MD_SRC) -p1 --quiet --no-backup-if-mismatch --forward < $$patch || exit 1; \
+	done
+	cp $(LP_CELLS) $(SG_CELLS) $(MD_SRC)/tb/cells/
+	touch $@
+
+mend-sources: $(MD_SRC)/.done
+
+$(MD_DIR)/.1_synth.inputs: $(MD_SRC)/.done FORCE
+	@mkdir -p $(MD_DIR)/logs $(MD_DIR)/reports
+	@{ sha256sum $(MD_RTL_FILES) tools/synth.tcl $(SDC_FILE); echo $(SG_PERIOD_PS); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(MD_DIR)/1_synth.v: $(MD_DIR)/.1_synth.inputs
+	CLK_PERIOD_PS=$(SG_PERIOD_PS) $(call run_synth,$(MD_DIR),$(MD_RTL_FILES))
+
+mend-synth: $(MD_DIR)/1_synth.v
+
+$(eval $(call sg_stage,$(MD_DIR),2_floorplan,1_synth.v,flow/stages/2_floorplan.tcl))
+$(eval $(call sg_stage,$(MD_DIR),3_place,2_floorplan.odb,flow/speed_grade/stages/3_place.tcl))
+$(eval $(call sg_stage,$(MD_DIR),4_scan,3_place.odb,flow/stages/4_scan.tcl))
+$(eval $(call sg_stage,$(MD_DIR),5_detail_place,4_scan.odb,flow/stages/5_detail_place.tcl))
+$(eval $(call sg_stage,$(MD_DIR),6_cts,5_detail_place.odb,flow/stages/6_cts.tcl))
+$(eval $(call sg_stage,$(MD_DIR),7_global_route,6_cts.odb,flow/speed_grade/stages/7_global_route.tcl))
+$(eval $(call sg_stage,$(MD_DIR),8_detail_route,7_global_route.odb,flow/stages/8_detail_route.tcl))
+$(eval $(call sg_stage,$(MD_DIR),9_hold_eco,8_detail_route.odb,flow/speed_grade/stages/9_hold_eco.tcl))
+$(eval $(call sg_stage,$(MD_DIR),9_fill,9_hold_eco.odb,flow/stages/9_fill.tcl))
+$(eval $(call sg_stage,$(MD_DIR),10_final,9_fill.odb,flow/stages/10_final.tcl))
+$(MD_DIR)/.2_floorplan.inputs: $(LP_BASE)/10_final.odb
+
+$(MD_DIR)/4_scan.v: $(MD_DIR)/4_scan.odb flow/stages/4_scan_netlist.tcl
+	$(SG_ENV) BUILD_DIR=$(MD_DIR) NETLIST=$(MD_DIR)/1_synth.v $(PNR) -log $(MD_DIR)/logs/4_scan_netlist.log \
+	  flow/stages/4_scan_netlist.tcl > /dev/null || { tail -20 $(MD_DIR)/logs/4_scan_netlist.log; exit 1; }
+
+.PHONY: mend-place mend-cts mend-global-route mend-route mend-endpoints mend-endpoints-final mend-receiver-report
+mend-place: $(MD_DIR)/4_scan.odb
+mend-cts: $(MD_DIR)/6_cts.odb
+mend-global-route: $(MD_DIR)/7_global_route.odb
+mend-route: $(MD_DIR)/10_final.odb
+
+mend-endpoints: $(MD_DIR)/3_place.odb
+	$(call sg_endpoints,$(MD_DIR))
+	cat $(MD_DIR)/reports/endpoints.rst
+
+# Hold ECO on sign-off's parasitics, as in 3.0
+MD_FINAL := $(MD_DIR)/final
+MD_PARASITICS := $(MD_DIR)/signoff_parasitics
+
+$(MD_DIR)/.signoff_parasitics.done: $(MD_DIR)/10_final.odb
+	signoff run signoff/$(BLOCK)_mend.toml --only parasitics -D layout=mend -j $(FLOW_THREADS) \
+	  --out $(MD_PARASITICS) > $(MD_DIR)/logs/signoff_parasitics.log 2>&1 || { tail -5 $(MD_DIR)/logs/signoff_parasitics.log; exit 1; }
+	touch $@
+
+$(MD_DIR)/.11_hold_signoff.inputs: $(MD_DIR)/.signoff_parasitics.done FORCE
+	@{ sha256sum $(MD_DIR)/10_final.odb $(MD_PARASITICS)/parasitics/SS.spef $(MD_PARASITICS)/parasitics/FF.spef \
+	  $(MD_PARASITICS)/parasitics/TT.spef $(SG_SLEW_SCRIPT) $(SG_HOLD_SCRIPT) $(SG_FLOW_SCRIPTS) $(SDC_FILE); \
+	  echo $(SG_PERIOD_PS) $(SG_CLOCK_SLEW_LIMIT_PS); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(MD_FINAL)/10_final.odb: $(MD_DIR)/.11_hold_signoff.inputs
+	mkdir -p $(MD_FINAL)/logs $(MD_FINAL)/reports
+	$(SG_ENV) BUILD_DIR=$(MD_DIR) NETLIST=$(MD_DIR)/1_synth.v ECO_PARASITICS_DIR=$(MD_PARASITICS)/parasitics \
+	  CLOCK_SLEW_OUT=$(MD_DIR)/reports/clock_slew_sizes.txt CLOCK_SLEW_LIMIT_PS=$(SG_CLOCK_SLEW_LIMIT_PS) \
+	  $(PNR) -log $(MD_DIR)/logs/11_clock_slew.log $(SG_SLEW_SCRIPT) > /dev/null \
+	  || { tail -20 $(MD_DIR)/logs/11_clock_slew.log; exit 1; }
+	@grep "^clock_slew:" $(MD_DIR)/logs/11_clock_slew.log
+	$(SG_ENV) BUILD_DIR=$(MD_DIR) NETLIST=$(MD_DIR)/1_synth.v ECO_PARASITICS_DIR=$(MD_PARASITICS)/parasitics \
+	  CLOCK_SLEW_LIST=$(MD_DIR)/reports/clock_slew_sizes.txt \
+	  $(PNR) -log $(MD_DIR)/logs/11_hold_signoff.log $(SG_HOLD_SCRIPT) > /dev/null \
+	  || { tail -20 $(MD_DIR)/logs/11_hold_signoff.log; exit 1; }
+
+ifneq ($(BUILD_DIR),$(MD_FINAL))
+$(MD_FINAL)/10_final.gds: $(MD_FINAL)/10_final.odb flow/lib/merge_gds.py
+	$(PYTHON_EXE) flow/lib/merge_gds.py --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --def $(MD_FINAL)/10_final.def --out $@ --lef $(CELL_LEF) --gds $(CELL_GDS)
+endif
+
+# Generic targets run on the 3.1 layout in a make of their own
+MD_MAKE = CLK_PERIOD_PS=$(SG_PERIOD_PS) $(MAKE) --no-print-directory BUILD_DIR=$(MD_DIR) FLOW_BLOCK=speed_grade \
+	-o $(MD_DIR)/4_scan.odb
+MD_FINAL_MAKE = CLK_PERIOD_PS=$(SG_PERIOD_PS) $(MAKE) --no-print-directory BUILD_DIR=$(MD_FINAL) FLOW_BLOCK=speed_grade \
+	-o $(MD_FINAL)/10_final.odb
+MD_RESET_X = RESET_X_SOURCES="$(MD_RTL_FILES) tb/sram/fakeram_256x128.v tb/sram/fakeram_256x64.v tb/cells/kit_cells.v $(LP_CELLS) $(SG_CELLS)"
+
+.PHONY: mend-final mend-handoff mend-ci signoff-mend mend-picture
+MD_FINAL_PARASITICS := $(MD_DIR)/final_parasitics
+
+$(MD_DIR)/.final_parasitics.inputs: $(MD_FINAL)/10_final.gds FORCE
+	@sha256sum $(MD_FINAL)/10_final.def signoff/$(BLOCK)_mend.toml | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(MD_DIR)/.final_parasitics.done: $(MD_DIR)/.final_parasitics.inputs
+	signoff run signoff/$(BLOCK)_mend.toml --only parasitics -j $(FLOW_THREADS) --out $(MD_FINAL_PARASITICS) \
+	  > $(MD_DIR)/logs/final_parasitics.log 2>&1 || { tail -5 $(MD_DIR)/logs/final_parasitics.log; exit 1; }
+	touch $@
+
+mend-final: $(MD_FINAL)/10_final.gds $(MD_DIR)/.final_parasitics.done
+	VIEW_SPEF_SLOW=$(MD_FINAL_PARASITICS)/parasitics/SS.spef VIEW_SPEF_FAST=$(MD_FINAL_PARASITICS)/parasitics/FF.spef \
+	  $(MD_FINAL_MAKE) views
+	CLOCK_DEF=$(MD_FINAL)/10_final.def SPEF_SLOW=$(MD_FINAL)/final.spef SPEF_FAST=$(MD_FINAL)/final.spef \
+	  $(call run_layout_script,scripts/report_clock_tree.tcl) > $(MD_DIR)/reports/clock_tree.txt
+	@grep "^slow\|^fast" $(MD_DIR)/reports/clock_tree.txt
+
+mend-handoff: mend-final
+	mkdir -p handoff/3.1
+	cp $(addprefix $(MD_FINAL)/views/,$(ECO_VIEWS)) handoff/3.1/
+
+mend-picture: $(MD_FINAL)/10_final.odb
+	QT_QPA_PLATFORM=offscreen LAYOUT_WIDTH=1600 LAYOUT_DEF=$(MD_FINAL)/10_final.def LAYOUT_PNG=$(MD_FINAL)/layout.png \
+	  LAYOUT_HIDE="M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8 Pad" \
+	  openroad -exit -no_splash -threads 1 scripts/layout_picture.tcl > $(MD_DIR)/logs/picture.log 2>&1
+	convert $(MD_FINAL)/layout.png -resize 720x doc/images/layout_3.1.png
+
+# The 3.1 part of continuous integration: the flow through scan stitching,
+# its floorplan and early checks, and the proof and checks of its netlist
+mend-ci: $(MD_DIR)/4_scan.v
+	$(MD_MAKE) check-floorplan
+	signoff run signoff/$(BLOCK)_mend.toml --early $(MD_DIR)/4_scan.def -j $(FLOW_THREADS) \
+	  --out $(CI_SIGNOFF_DIR)-mend-early
+	$(MD_MAKE) equiv RTL_FILES="$(MD_RTL_FILES)"
+	$(MD_MAKE) check-netlist CHECK_NETLIST=$(MD_DIR)/4_scan.v
+	$(MAKE) --no-print-directory check-macro-gates-bad
+	$(MD_MAKE) reset-x-check reset-x-check-bad CHECKS_BUILD=$(MD_DIR)/checks $(MD_RESET_X)
+	$(MD_MAKE) scan-shift-check-bad SCAN_NETLIST=$(MD_DIR)/4_scan.v SCAN_CHAINS=$(MD_DIR)/4_scan_chains.txt \
+	  SCAN_BUILD=$(MD_DIR)/scan
+
+# Release 3.1 sign-off: the project's checks on the routed 3.1 layout and its
+# netlist, the sign-off run and the read-back
+SIGNOFF_MD_OUT ?= build/signoff/$(BLOCK)_mend
+SIGNOFF_MD_ARGS ?= $(SIGNOFF_ARGS)
+
+signoff-mend: mend-final
+	$(MD_FINAL_MAKE) check-floorplan-routed ROUTED_CHAINS=$(MD_DIR)/6_cts_scan_chains.txt
+	$(MD_FINAL_MAKE) check-views-lef
+	$(MD_FINAL_MAKE) check-netlist CHECK_NETLIST=$(MD_FINAL)/final.v
+	$(MD_FINAL_MAKE) scan-shift-check SCAN_NETLIST=$(MD_FINAL)/final.v SCAN_CHAINS=$(MD_DIR)/6_cts_scan_chains.txt \
+	  SCAN_BUILD=$(MD_FINAL)/scan
+	$(MD_FINAL_MAKE) reset-x-check CHECKS_BUILD=$(MD_FINAL)/checks $(MD_RESET_X)
+	signoff run signoff/$(BLOCK)_mend.toml -j $(FLOW_THREADS) --out $(SIGNOFF_MD_OUT) $(SIGNOFF_MD_ARGS)
+	$(MD_FINAL_MAKE) check-views-timing SIGNOFF_REPORT=$(SIGNOFF_MD_OUT)/report.json

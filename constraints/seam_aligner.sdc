@@ -198,7 +198,8 @@ if {$mode ne "shift"} {
     # The acknowledge level returns to pclk through a two-flop synchronizer.
     set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_cells u_apb/u_ack_sync/stage1_q*]
 
-    # Read data and error stay unchanged while the acknowledge is high, and the bridge reads them only after its synchronizer.
+    # Read data and error have no reset and stay unchanged while the acknowledge is high, and the bridge reads them only after its synchronizer.
+    # A core reset drops the acknowledge but not the data, and the next access comes only after the 16 cycles of the reset's stretch.
     set_max_delay $core_period -ignore_clock_latency -from [get_cells {u_regs/ack_rdata_q* u_regs/ack_error_q*}] -to [get_clocks pclk]
 
     # The core's in-reset flag reaches pclk through a two-flop synchronizer.
@@ -211,6 +212,7 @@ if {$mode ne "shift"} {
     set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_cells u_apb/u_bist_ack_sync/stage1_q*]
 
     # The BIST result stays unchanged while the BIST acknowledge is high, and the bridge reads it only after its synchronizer.
+    # From release 3.1 it has no reset, so a core reset that drops the acknowledge leaves it unchanged. In earlier releases that reset clears it.
     set_max_delay $core_period -ignore_clock_latency -from [get_cells u_bist/bist_result*] -to [get_clocks pclk]
 }
 
