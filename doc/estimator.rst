@@ -160,11 +160,30 @@ fits 15 bits::
     bx = clamp(Bx >> k, -2^17, 2^17 - 1)
     by = clamp(By >> k, -2^17, 2^17 - 1)
     det = a * c - e * e
+
+In a window that holds only an edge the shift can take the smaller diagonal
+term to zero, and in a window with an edge on the diagonal the truncation can
+leave ``a * c`` no larger than ``e * e``. Where ``det <= 0`` we therefore solve
+with each diagonal term one larger and a negative ``e`` one nearer to zero. A
+window with ``det > 0`` is solved as it is::
+
+    if det <= 0:
+        a   = a + 1
+        c   = c + 1
+        e   = e + 1   if e < 0
+        det = a * c - e * e
     nx  = c * bx - e * by
     ny  = a * by - e * bx
 
-If ``det <= 0`` the step is zero. Otherwise the reciprocal of ``det`` comes from
-a seeded table and one Newton step, on a 16-bit mantissa::
+After this ``det`` is positive in every window. The weights are never
+negative, so ``Sxy^2 <= Sxx * Syy``, and the corrected terms keep
+``a > A / 2^k``, ``c > C / 2^k`` and ``|e| <= floor(|E| / 2^k)``, which gives
+``a * c > A * C / 4^k > Sxy^2 / 4^k >= e * e``. A corrected ``det`` is at most
+``a + c + 2|e| + 1`` in the terms before the correction, so it stays below
+``2^17``.
+
+The reciprocal of ``det`` comes from a seeded table and one Newton step, on a
+16-bit mantissa::
 
     p   = bitlen(det) - 1
     m   = det >> (p - 15)   if p >= 15,   else det << (15 - p)

@@ -81,8 +81,17 @@ from it only the widths of the early stages.
 We follow both for the pyramid and the derivatives. Our window (1,024 weighted
 samples) is far larger than the 5 x 5 neighbourhood of the first paper's
 section 4, so the sums need 32 bits instead of 24 to stay exact. The solver replaces the
-floating-point unit with one shared exponent ``k``, which costs little because
-the two diagonal terms are of the same order in a textured window.
+floating-point unit with one shared exponent ``k``. In a textured window the
+two diagonal terms are of the same order, so both keep close to 15 bits and the
+shared exponent costs little. In a window that holds only an edge the smaller
+term can lose every bit, and along a diagonal edge the truncated ``det`` can
+reach zero. The solver then adds one to each diagonal term and moves a
+negative ``e`` one nearer to zero (section "Solver" of "Estimator
+arithmetic"), which keeps ``det`` positive. The normal direction is still
+solved with a 15-bit diagonal term. The blind direction's term becomes one,
+where the floating-point version has ``ALPHA / 2^k`` (a half at ``k = 13``),
+but its right-hand side is close to zero in such a window, so its step stays
+small.
 
 Measured error
 --------------
@@ -92,22 +101,25 @@ It runs the same windows, levels, three iterations per level, ``ALPHA``, step
 limit, displacement range and gain-offset tracker from the same ``INIT``
 values. It differs only in the arithmetic: the luminance is ``p / 16``, the
 pyramid is not rounded, the interpolation uses the exact fraction, and the
-2x2 system is solved exactly. Both versions run over the four test scenes, and
-every record of both is compared (80 records, lines 43 on). The figures were
-made by::
+2x2 system is solved exactly. Both versions run over the seven test scenes,
+and every record of both is compared (225 records, lines 43 on). The figures
+were made by::
 
     python3 model/seam_model.py --precision
 
-=========  =======  ======  ======  ======  ======  =======  =======  =======  =======
-scene      records  dx max  dx rms  dy max  dy rms  gain     offset   fixed    float
-                    (px)    (px)    (line)  (line)  max      max      error    error
-=========  =======  ======  ======  ======  ======  =======  =======  =======  =======
-workload   30       0.039   0.018   0.038   0.022   0.0005   0.73     0.172    0.133
-limits     20       0.040   0.018   0.033   0.020   0.0003   0.74     0.061    0.057
-edge       15       0.031   0.014   0.049   0.022   0.0003   1.03     0.045    0.061
-second     15       0.012   0.006   0.017   0.008   0.0003   0.96     0.072    0.089
-all        80       0.040   0.016   0.049   0.020   0.0005   1.03     0.172    0.133
-=========  =======  ======  ======  ======  ======  =======  =======  =======  =======
+==============  =======  ======  ======  ======  ======  =======  =======  =======  =======
+scene           records  dx max  dx rms  dy max  dy rms  gain     offset   fixed    float
+                         (px)    (px)    (line)  (line)  max      max      error    error
+==============  =======  ======  ======  ======  ======  =======  =======  =======  =======
+workload        30       0.039   0.018   0.038   0.022   0.0005   0.73     0.172    0.133
+limits          20       0.040   0.018   0.033   0.020   0.0003   0.74     0.061    0.057
+edge            15       0.031   0.014   0.049   0.022   0.0003   1.03     0.045    0.061
+second          15       0.012   0.006   0.017   0.008   0.0003   0.96     0.072    0.089
+faint           15       0.018   0.012   0.253   0.117   0.0002   0.96     0.867    1.001
+stripes         65       0.000   0.000   0.008   0.007   0.0000   0.00     0.008    0.000
+stripes_pixels  65       0.008   0.006   0.000   0.000   0.0037   4.00     0.008    0.000
+all             225      0.040   0.010   0.253   0.033   0.0037   4.00     0.867    1.001
+==============  =======  ======  ======  ======  ======  =======  =======  =======  =======
 
 The first six columns of figures are differences between the two versions. Gain
 is in units of 1.0 and offset in 12-bit LSB. The last two columns give the
@@ -115,12 +127,28 @@ largest distance of each version from the displacement that the scene was built
 with, as one vector of pixels and lines. That displacement is clamped to the
 range, and an edge-only seam's blind component is taken at its ``INIT`` value.
 
-The fixed-point estimate stays within 0.04 pixel and 0.05 line of the
-floating-point one, ten to twelve steps of 1/256. That is well below the distance
-of either version from the truth, which is set by the algorithm (drift across
-the 16-line window, noise, the first line starting up to a pixel off) and not
-by the word lengths. The largest distances, 0.17 and 0.13 pixel, both come
-from seam 2 of the workload on line 43, whose ``INIT`` is almost a line off.
+In the first four scenes the fixed-point estimate stays within 0.04 pixel and
+0.05 line of the floating-point one, ten to twelve steps of 1/256. That is well
+below the distance of either version from the truth, which is set by the
+algorithm (drift across the 16-line window, noise, the first line starting up
+to a pixel off) and not by the word lengths. The largest distances there, 0.17
+and 0.13 pixel, both come from seam 2 of the workload on line 43, whose
+``INIT`` is almost a line off.
+
+The faint scene starts two lines off in ``dy``, and its ``Syy`` and ``Syt``
+are only a few hundred to a thousand while ``k`` is 4, so ``by`` keeps four or
+five bits. ``ALPHA`` holds each ``dy`` step to about 0.05 line, and the
+estimate is still moving on the last iteration of every line. The two versions
+drift apart there by up to a quarter of a line, while the largest distance of
+each from the truth is close to a line (0.87 and 1.00 line).
+
+The stripe scenes hold only edges of 250 or more 8-bit levels, which take
+``k`` to 13 and the blind diagonal term to zero, so every level-0 iteration
+takes the corrected solve. Both versions reach the true displacement of one
+line or one pixel on the first estimated line and stay within 2/256 of it. On seam 4 of
+the pixel stripes one record sits 1/256 short of the pixel, where the
+interpolation mixes in the next stripe at full contrast, and the tracker moves
+the gain by up to 0.0037 and the offset by 4 LSB before it settles.
 
 Reciprocal
 ----------
