@@ -293,27 +293,28 @@ ci:
 
 # Every release is built and judged, each sign-off run in a folder of its
 # own, and a failure in one doesn't stop the others. Release 1.0 is built
-# first. Releases 2.0 and 3.0 need only its database, so their checks and
-# sign-off runs go one after the other beside those of 1.0, 1.1 and 1.2, each
-# built on the one before, with their output in build/signoff-low-power.log
-# and build/signoff-speed-grade.log. Two sign-off runs at a time fit in the
+# first. Releases 2.0, 3.0 and 3.1 need only its database, so their checks
+# and sign-off runs go one after the other beside those of 1.0, 1.1 and 1.2,
+# each built on the one before, with their output in build/signoff-*.log
+# (low-power, speed-grade, mend). Two sign-off runs at a time fit in the
 # machine's memory, three do not. The verdicts are listed at the end.
 SIGNOFF_OUT ?= build/signoff/$(BLOCK)
 SIGNOFF_RELEASES = signoff-base:$(SIGNOFF_OUT) signoff-low-power:$(SIGNOFF_LP_OUT) \
-	signoff-speed-grade:$(SIGNOFF_SG_OUT) signoff-hold:$(SIGNOFF_HOLD_OUT) signoff-gain:$(SIGNOFF_GAIN_OUT)
+	signoff-speed-grade:$(SIGNOFF_SG_OUT) signoff-mend:$(SIGNOFF_MD_OUT) signoff-hold:$(SIGNOFF_HOLD_OUT) \
+	signoff-gain:$(SIGNOFF_GAIN_OUT)
 
 .PHONY: signoff-base
 signoff:
 	$(MAKE) --no-print-directory final
 	@failed=""; \
-	( for side in signoff-low-power signoff-speed-grade; do \
+	( for side in signoff-low-power signoff-speed-grade signoff-mend; do \
 	    $(MAKE) --no-print-directory $$side > build/$$side.log 2>&1; echo $$? > build/$$side.status; \
 	  done ) & \
 	for target in signoff-base signoff-hold signoff-gain; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	wait; \
-	for side in signoff-low-power signoff-speed-grade; do \
+	for side in signoff-low-power signoff-speed-grade signoff-mend; do \
 	  tail -3 build/$$side.log; \
 	  [ "$$(cat build/$$side.status)" = 0 ] || failed="$$failed $$side"; \
 	done; \

@@ -172,9 +172,16 @@ displacements, gains and offsets again after a core reset.
 The macros are not cleared; the first-lines rule ensures that nothing written
 before the reset is used.
 
-A BIST run in progress is abandoned. Its result on the APB side is
+A BIST run is abandoned by a core reset that the APB side begins to see after
+the start, whether its request is still crossing, the core is draining the
+links or the March is running. Its result on the APB side is
 ``BIST_STATUS.done = 1`` with ``BIST_STATUS.aborted = 1`` and every fail flag
-set.
+set, and the core never runs it. A start made while the APB side sees the
+in-reset flag (described below) waits with ``BIST_STATUS.busy = 1`` and runs
+once the flag clears. This includes the first start after power-up, when both
+reset pins are released together. A run whose ``bist_ack`` rose just before a
+core reset reports either its own result or the aborted result above, because
+the core holds the result across the reset.
 
 APB during a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -186,14 +193,17 @@ synchronizer.
 * While the APB side sees the flag, an access to a core register completes in
   its first access cycle with ``pslverr = 1`` and no effect. APB-side registers
   (``ID``, ``BIST_*``) respond normally.
-* An access to a core register that was open when the core reset began ends
-  either with its normal result (its acknowledge was already on its way) or
-  with ``pslverr = 1``. Both are allowed; it never hangs and never returns
-  cleared data without ``pslverr``. The core answers a request that it finds
-  high after its reset only once the 16-cycle stretch has ended, so that an
-  acknowledge already on its way is taken first.
-* The APB side raises a new request to the core only when the acknowledge is
-  low and the flag is clear.
+* An access to a core register that is open when the APB side first sees the
+  flag ends in that cycle, with its normal result if its acknowledge is seen
+  then, and with ``pslverr = 1`` otherwise. At the rated clocks this is at
+  most four ``pclk`` cycles after ``rst_n`` falls, while the reset is still
+  held. It never hangs and never returns cleared data without ``pslverr``.
+* The request of such an access stays open to the core, which answers it with
+  an error once the 16-cycle stretch has ended, and the APB side then closes
+  it. An access to a core register that begins after the flag has cleared
+  waits for that answer, a few ``pclk`` cycles at most.
+* The APB side raises a new request to the core only when the last request is
+  closed, the acknowledge is low and the flag is clear.
 
 APB reset alone
 ~~~~~~~~~~~~~~~

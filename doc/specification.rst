@@ -154,6 +154,19 @@ The crossings between the domains are:
   the acknowledge is high,
 * the core's in-reset flag into ``pclk`` through a synchronizer.
 
+A reset of one side drops its level of a handshake at once, while the other
+side may still see the old level for two of its own edges. So the data that a
+level qualifies has no reset. The request's address, direction and write data
+and the acknowledge's read data and error are held across either reset, and
+the core takes a new request only after its 16-cycle stretch, which is longer
+than two ``pclk`` cycles. The BIST result is held across a core reset until
+the next run's result replaces it. The core ignores a BIST request that is
+high during its reset or its stretch until the request falls, and the APB side
+reports every run whose request meets the in-reset flag as aborted, so the two
+sides agree on every start near a core reset. This relies on the stretch
+(16 ``clk`` cycles) being longer than a ``pclk`` cycle, which holds for every
+rated pair of clocks.
+
 The sign-off modes are ``func``, ``shift`` and ``bist``. In ``func`` and
 ``bist``, ``test_mode`` and ``scan_en`` are 0 by case analysis. In ``shift``
 both are 1 and both clocks are 10 ns. ``func`` times the functional paths into
