@@ -1803,7 +1803,7 @@ $(MD_FINAL)/10_final.odb: $(MD_DIR)/.11_hold_signoff.inputs
 	  || { tail -20 $(MD_DIR)/logs/11_clock_slew.log; exit 1; }
 	@grep "^clock_slew:" $(MD_DIR)/logs/11_clock_slew.log
 	$(SG_ENV) BUILD_DIR=$(MD_DIR) NETLIST=$(MD_DIR)/1_synth.v ECO_PARASITICS_DIR=$(MD_PARASITICS)/parasitics \
-	  CLOCK_SLEW_LIST=$(MD_DIR)/reports/clock_slew_sizes.txt \
+	  CLOCK_SLEW_LIST=$(MD_DIR)/reports/clock_slew_sizes.txt RECEIVER_BALANCE=1 \
 	  $(PNR) -log $(MD_DIR)/logs/11_hold_signoff.log $(SG_HOLD_SCRIPT) > /dev/null \
 	  || { tail -20 $(MD_DIR)/logs/11_hold_signoff.log; exit 1; }
 
@@ -1876,3 +1876,19 @@ signoff-mend: mend-final
 	$(MD_FINAL_MAKE) reset-x-check CHECKS_BUILD=$(MD_FINAL)/checks $(MD_RESET_X)
 	signoff run signoff/$(BLOCK)_mend.toml -j $(FLOW_THREADS) --out $(SIGNOFF_MD_OUT) $(SIGNOFF_MD_ARGS)
 	$(MD_FINAL_MAKE) check-views-timing SIGNOFF_REPORT=$(SIGNOFF_MD_OUT)/report.json
+
+# Receiver ports and setup endpoints of the 3.1 release layout, on the flow's
+# extraction, for the run record
+mend-receiver-report: mend-final
+	$(SG_ENV) BUILD_DIR=$(MD_FINAL) REPORT_STAGE=10_final REPORT_SPEF=$(MD_FINAL)/final.spef \
+	  REPORT_OUT=$(MD_FINAL)/reports/receiver.tsv $(PNR) -log $(MD_FINAL)/logs/receiver.log scripts/receiver_report.tcl \
+	  > /dev/null || { tail -20 $(MD_FINAL)/logs/receiver.log; exit 1; }
+	$(PYTHON_EXE) scripts/receiver_table.py $(MD_FINAL)/reports/receiver.tsv > $(MD_FINAL)/reports/receiver.rst
+	cat $(MD_FINAL)/reports/receiver.rst
+
+mend-endpoints-final: mend-final
+	$(SG_ENV) BUILD_DIR=$(MD_FINAL) ENDPOINT_STAGE=10_final ENDPOINT_SPEF=$(MD_FINAL)/final.spef ENDPOINT_SLACK_PS=100 \
+	  ENDPOINT_OUT=$(MD_FINAL)/reports/endpoints.tsv $(PNR) -log $(MD_FINAL)/logs/endpoints.log scripts/endpoint_table.tcl \
+	  > /dev/null || { tail -20 $(MD_FINAL)/logs/endpoints.log; exit 1; }
+	$(PYTHON_EXE) scripts/endpoint_table.py $(MD_FINAL)/reports/endpoints.tsv > $(MD_FINAL)/reports/endpoints.rst
+	cat $(MD_FINAL)/reports/endpoints.rst

@@ -137,3 +137,56 @@ proc resize_receiver_cells {margin} {
     }
     set_dont_use [concat $receiver_first_cells $receiver_delay_cells]
 }
+
+# Receiver cells balanced between setup and hold
+# Release 3.1 sizes each pin's pair once more after the hold repair, from a
+# wider choice of cells, for the largest of the smaller of setup at SS and
+# hold at FF. A fixed hold margin can leave a pin short of setup where
+# another pair gives a little of both.
+set receiver_balance_cells [concat $receiver_first_cells {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R
+    BUFx3_ASAP7_75t_SL HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}]
+
+proc balance_receiver_cells {} {
+    global receiver_balance_cells
+    set block [ord::get_db_block]
+    unset_dont_use $receiver_balance_cells
+    set worst ""
+    foreach port [get_ports {rx_valid rx_data* rx_seam* rx_side rx_last}] {
+        set name [get_full_name $port]
+        set buffer [[lindex [[[$block findBTerm $name] getNet] getITerms] 0] getInst]
+        set delays {}
+        foreach term [[[$buffer findITerm Y] getNet] getITerms] {
+            if {[$term isInputSignal] && [string match receiver_hold* [plain_name [$term getInst]]]} {
+                lappend delays [$term getInst]
+            }
+        }
+        if {[llength $delays] != 1} {
+            error "receiver: the buffer of $name drives [llength $delays] receiver delay cells, not one"
+        }
+        set buffer_name [plain_name $buffer]
+        set delay_name [plain_name [lindex $delays 0]]
+        set best ""
+        foreach first $receiver_balance_cells {
+            replace_cell $buffer_name $first
+            foreach second $receiver_balance_cells {
+                replace_cell $delay_name $second
+                set setup [port_slack $port max slow]
+                set hold [port_slack $port min fast]
+                set score [expr {min($setup, $hold)}]
+                if {$best eq "" || $score > [lindex $best 0]} {
+                    set best [list $score $setup $hold $first $second]
+                }
+            }
+        }
+        lassign $best score setup hold first second
+        replace_cell $buffer_name $first
+        replace_cell $delay_name $second
+        puts [format "receiver: %s balanced with %s and %s, setup %.1f ps at SS, hold %.1f ps at FF" \
+                  $name $first $second $setup $hold]
+        if {$worst eq "" || $score < $worst} {
+            set worst $score
+        }
+    }
+    set_dont_use $receiver_balance_cells
+    puts [format "receiver: worst of setup and hold after balancing %.1f ps" $worst]
+}

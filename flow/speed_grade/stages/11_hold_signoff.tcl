@@ -44,6 +44,20 @@ repair_hold 2
 read_constraints
 set_dont_use $hold_cells
 
+# Release 3.1 balances the receiver's pairs last, and their hold in shift is
+# then read again, since the repair above saw them only as sized before.
+if {[info exists ::env(RECEIVER_BALANCE)]} {
+    balance_receiver_cells
+    read_constraints shift
+    foreach port [get_ports {rx_valid rx_data* rx_seam* rx_side rx_last}] {
+        set hold [port_slack $port min fast]
+        if {$hold < 0} {
+            error "hold_signoff: [get_full_name $port] misses hold in shift by [format %.1f [expr {-$hold}]] ps"
+        }
+    }
+    read_constraints
+}
+
 # Legalise the new cells alone
 set locked {}
 set added 0
