@@ -524,3 +524,81 @@ netlist found every control output known 400 cycles after reset. The
 function of 3.0 differs from 2.0's cycle for cycle inside the blend, which
 is one cycle longer a seam, so no proof relates the two: the testbench
 against the model, at RTL and on both netlists, carries the function.
+
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with the core-reset handshakes of the APB and
+BIST crossings and the solver's degenerate windows mended (sections "APB
+during a core reset", "Core reset alone" and "Memory BIST" of
+:doc:`interface`, and section "Solver" of :doc:`estimator`). Its testbench,
+model and vectors are patches in ``mend/`` that ``make mend-sources``
+applies after the 3.0 patches. Sign-off allows twelve runs, so the new
+checks are added to the runs of their subject, each after that run's own
+checks, and every run still starts from one power-up:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - run
+     - added checks
+     - interface
+   * - ``core_reset``
+     - A read and a write of ``INIT_GAIN_OFFSET(1)`` with ``rst_n`` falling
+       from one ``pclk`` cycle before the setup edge to 1.5 cycles after it,
+       in eighths of a cycle, and held low for 6,000 cycles. Each access
+       must end within 10 ``pclk`` edges of the fall while ``rst_n`` is
+       still low, with ``pslverr`` or its normal result; ``ID`` and
+       ``BIST_STATUS`` then read normally, a core access is refused in its
+       first cycle, and after the reset the register reads its reset value
+       and takes a write.
+     - APB during a core reset
+   * - ``bist``
+     - Three power-ups with both reset pins low for five ``pclk`` cycles and
+       released together: a register start as the first access, and
+       ``bist_start`` pulses first sampled at the second and third ``pclk``
+       edge after the release. Then register starts 0 to 12 cycles after a
+       20-cycle core reset alone. Each must run and pass, or be refused in a
+       way that software or a tester can see, never reported with fail
+       flags on good macros.
+     - Memory BIST; Core reset alone
+   * - ``bist_traffic``
+     - Once the traffic has drained, 13 register starts, each met by a
+       4-cycle core reset 0 to 20 cycles after the write. A start reported
+       aborted must not stop the receiver for more than 16 cycles, one
+       reported done must pass after a full run, and a second start 300
+       cycles later must take a full run and pass.
+     - Core reset alone; Memory BIST
+   * - ``bist_fault``
+     - With the run's faulty macros, a core reset of 4 to 6 cycles starting
+       2,570 to 2,640 cycles after the start, in steps of 2. No point may
+       report a pass: each must give ``done``, ``aborted`` and every fail
+       flag, or the run's own result.
+     - Core reset alone
+   * - ``edge``
+     - Cases ``stripes`` and ``stripes_pixels`` after two more core resets:
+       every seam's strips are constant along the row (or across lines) with
+       stripes of period four, and the right strip lies one line (or one
+       pixel) behind. Besides the records, every seam's ``dy`` (or ``dx``)
+       must lie within 256 +- 8 on every estimated line.
+     - Solver (:doc:`estimator`)
+
+The bench sees a BIST run's switch only at the pins: with no traffic,
+``rx_ready`` is low only while the core holds a run, and it stays low for
+more than 16 cycles only when the macros are switched.
+
+Each of these five runs fails on the 3.0 sources with the 3.1 testbench and
+cases, on its own added check, and passes on the 3.1 sources. On 3.0 the access stays open through
+the whole reset and ends 37 to 39 cycles after it, the first access after
+power-up reports every macro failing, an aborted start is run by the core
+after its reset, a reset just after ``bist_ack`` reports a pass on two
+faulty macros, and ``dy`` stays 0 on the stripes. On 3.1 all twelve runs pass
+and take about 23 s together, and the bench counts 7,610 cycles a line and
+2,627 for a BIST run, as in 3.0.
+
+In ``stripes_pixels``, stripes of period four pixels at phases 0 and 2 are
+not estimated to the true displacement, with or without the mend: at levels
+1 and 2 the strip-end clamp leaves edges that throw ``dx`` half a period or
+more away. The case therefore holds phases 1 and 3 only (reference model
+README).
