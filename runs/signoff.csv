@@ -63,6 +63,22 @@ seam_aligner_low_power,setup_slack_ns,0.075573
 seam_aligner_low_power,synth_cells,57434
 seam_aligner_low_power,timed_endpoints,91417
 seam_aligner_low_power,wire_length_um,640266
+seam_aligner_mend,bench_bist_cycles,2627
+seam_aligner_mend,bench_line_cycles,7610
+seam_aligner_mend,cell_area_um2,11185.9
+seam_aligner_mend,core_area_um2,53719.9
+seam_aligner_mend,die_area_um2,55862.5
+seam_aligner_mend,excepted_endpoints,5837
+seam_aligner_mend,exceptions,26
+seam_aligner_mend,hold_slack_ns,0.001034
+seam_aligner_mend,max_delays_ns,0.833
+seam_aligner_mend,multicycles,15
+seam_aligner_mend,period_ns,0.833
+seam_aligner_mend,power_mw,100.592
+seam_aligner_mend,setup_slack_ns,0.001135
+seam_aligner_mend,synth_cells,60540
+seam_aligner_mend,timed_endpoints,95656
+seam_aligner_mend,wire_length_um,658603
 seam_aligner_speed_grade,bench_bist_cycles,2627
 seam_aligner_speed_grade,bench_line_cycles,7610
 seam_aligner_speed_grade,cell_area_um2,11034.5
