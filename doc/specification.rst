@@ -487,3 +487,31 @@ mW on the workload at TT (estimate), line cycles within 8,143 and the bench's
 plan of 7,910, the turnaround within 40 cycles, BIST within the count derived
 above, and a worst clock slew at TT of at most 35 ps. The run record is
 ``runs/speed_grade.rst``.
+
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with the core-reset handshakes of the APB and
+BIST crossings and the solver's windows of strong edges mended. The register
+map, ``ID`` (``0x5EA1_0120``), cycle counts and receiver link at the pins
+are those of 3.0, and so are the clocks, modes, ports, outline and pins.
+Against 3.0 it changes the following, and nothing else:
+
+======================  ===================================================================
+item                    release 3.1
+======================  ===================================================================
+APB bridge              ends an access whose core request meets the in-reset flag, and closes the request on the core's later answer
+BIST start              waits while the in-reset flag is seen, and is aborted only by a core reset that begins after it
+BIST controller         takes no start during the in-reset stretch, and holds its result across a core reset
+solver                  where ``det <= 0``, solves with each diagonal term one larger and a negative ``e`` one nearer to zero
+layout                  a new implementation from synthesis to GDS with the 3.0 flow and floorplan
+======================  ===================================================================
+
+What a core reset now does to an access and to a BIST start is in
+:doc:`interface` (Core reset alone, APB during a core reset), and the solver
+in :doc:`estimator` (Solver). The change is the patches in ``mend/``,
+applied after the 3.0 patches by ``make mend-sources``; they hold the RTL,
+the testbench checks, the model and the cases ``stripes`` and
+``stripes_pixels``. The targets are those of 3.0, which include release
+2.0's worst setup slack of at least +50 ps at SS and register insertion at
+SS within 5 ps of 1.0's. The run record is ``runs/mend.rst``.

@@ -41,6 +41,10 @@ release run, all four  ab80e3e  sign-off   -         -         -          -     
 DRC 3.0, five seeds    2fbe091  drc        -         -         -          -         0           seeds 1 to 5 on the release layout, 50% of the die with the default
 release run, first     2fbe091  sign-off   -         -         -          -         0           1.0, 1.1, 2.0 PASS; 1.2 FAIL (tool row); 3.0 refused --record with --release
 release run, all five  9d5ed0c  sign-off   +1.1      0         +1.9       0         0           fresh clone, --release; 1.0, 1.1, 2.0, 3.0 PASS; 1.2 FAIL on layer/M1 only (tool row)
+3.1 first check        ab0dea7  sign-off   -0.3      -0.3      -          0         not run     --only slack,clocks; FAIL setup at SS on rx_seam[1], 60,540 cells
+3.1 balanced           3ac6892  sign-off   +1.1      0         +1.0       0         not run     --only slack,clocks; PASS 54 and 24 of 24 after the receiver balancing
+3.1 bench on 3.0 RTL   b8a350e  bench      -         -         -          -         -           the 3.1 checks on the 3.0 RTL: 5 of 12 runs fail, each on its added check
+3.1, recorded          b8a350e  sign-off   +1.1      0         +1.0       0         0           OPEN with --record; 100.59 mW; goals open: setup +50 ps, insertion
 =====================  =======  =========  ========  ========  =========  ========  ==========  ===============================================
 
 Sign-off 2 missed only in shift mode (``scan_out[7]`` under a crossing bound);
@@ -55,7 +59,7 @@ Records: ``first_synthesis.rst``, ``flow_bringup.rst``, ``signoff_1.rst``,
 ``signoff_2.rst``, ``drc_v0_m1.rst``, ``signoff_3.rst``, ``signoff_4.rst``,
 ``drc_sample.rst``, ``rtl_freeze.rst``, ``closure.rst``, ``release_1.0.rst``.
 
-The 2.0 rows are described in ``low_power.rst``. The 1.2 rows are described in ``eco_gain_hold.rst``. The partial run is
+The 3.1 rows are described in ``mend.rst``. The 2.0 rows are described in ``low_power.rst``. The 1.2 rows are described in ``eco_gain_hold.rst``. The partial run is
 ``--only frozen,goals,rebuilt,lvs,slack,electrical,clocks,structure`` on the
 layout of ``13e383d``, whose GDS equals the release's on every layer.
 
