@@ -86,33 +86,37 @@ proc size_receiver_hold {margin} {
 # The pair that size_receiver_hold placed on each pin is sized again, with
 # the same rule, on the parasitics that sign-off extracts from the routed
 # block, which read setup a few ps worse than the flow's.
+# Names of a receiver pin's input buffer and the delay cell after it
+proc receiver_pair {name} {
+    set block [ord::get_db_block]
+    set loads {}
+    foreach term [[[$block findBTerm $name] getNet] getITerms] {
+        if {[$term isInputSignal]} {
+            lappend loads [$term getInst]
+        }
+    }
+    if {[llength $loads] != 1} {
+        error "receiver: $name drives [llength $loads] pins, not one input buffer"
+    }
+    set buffer [lindex $loads 0]
+    set delays {}
+    foreach term [[[$buffer findITerm Y] getNet] getITerms] {
+        if {[$term isInputSignal] && [string match receiver_hold* [plain_name [$term getInst]]]} {
+            lappend delays [$term getInst]
+        }
+    }
+    if {[llength $delays] != 1} {
+        error "receiver: the buffer of $name drives [llength $delays] receiver delay cells, not one"
+    }
+    list [plain_name $buffer] [plain_name [lindex $delays 0]]
+}
+
 proc resize_receiver_cells {margin} {
     global receiver_first_cells receiver_delay_cells
-    set block [ord::get_db_block]
     unset_dont_use [concat $receiver_first_cells $receiver_delay_cells]
     foreach port [get_ports {rx_valid rx_data* rx_seam* rx_side rx_last}] {
         set name [get_full_name $port]
-        set loads {}
-        foreach term [[[$block findBTerm $name] getNet] getITerms] {
-            if {[$term isInputSignal]} {
-                lappend loads [$term getInst]
-            }
-        }
-        if {[llength $loads] != 1} {
-            error "receiver: $name drives [llength $loads] pins, not one input buffer"
-        }
-        set buffer [lindex $loads 0]
-        set delays {}
-        foreach term [[[$buffer findITerm Y] getNet] getITerms] {
-            if {[$term isInputSignal] && [string match receiver_hold* [plain_name [$term getInst]]]} {
-                lappend delays [$term getInst]
-            }
-        }
-        if {[llength $delays] != 1} {
-            error "receiver: the buffer of $name drives [llength $delays] receiver delay cells, not one"
-        }
-        set buffer_name [plain_name $buffer]
-        set delay_name [plain_name [lindex $delays 0]]
+        lassign [receiver_pair $name] buffer_name delay_name
         set best ""
         foreach first $receiver_first_cells {
             replace_cell $buffer_name $first
@@ -148,23 +152,11 @@ set receiver_balance_cells [concat $receiver_first_cells {BUFx2_ASAP7_75t_L BUFx
 
 proc balance_receiver_cells {} {
     global receiver_balance_cells
-    set block [ord::get_db_block]
     unset_dont_use $receiver_balance_cells
     set worst ""
     foreach port [get_ports {rx_valid rx_data* rx_seam* rx_side rx_last}] {
         set name [get_full_name $port]
-        set buffer [[lindex [[[$block findBTerm $name] getNet] getITerms] 0] getInst]
-        set delays {}
-        foreach term [[[$buffer findITerm Y] getNet] getITerms] {
-            if {[$term isInputSignal] && [string match receiver_hold* [plain_name [$term getInst]]]} {
-                lappend delays [$term getInst]
-            }
-        }
-        if {[llength $delays] != 1} {
-            error "receiver: the buffer of $name drives [llength $delays] receiver delay cells, not one"
-        }
-        set buffer_name [plain_name $buffer]
-        set delay_name [plain_name [lindex $delays 0]]
+        lassign [receiver_pair $name] buffer_name delay_name
         set best ""
         foreach first $receiver_balance_cells {
             replace_cell $buffer_name $first
