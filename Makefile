@@ -30,10 +30,13 @@ include tools/eco_equiv.mk
 # Content stamps
 # A stamp holds the hash of a step's inputs and is rewritten only when that
 # hash changes, so a step reruns when its inputs change, not their dates.
+# Makes that run side by side refresh the same stamps, so each writes its own
+# scratch copy, named by its process.
+stamp_id := $(shell echo $$PPID)
 define hash_inputs
 	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
-	@sha256sum $(1) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(1) | sha256sum > $@.new.$(stamp_id)
+	@if cmp -s $@.new.$(stamp_id) $@; then rm $@.new.$(stamp_id); else mv $@.new.$(stamp_id) $@; fi
 endef
 
 # Synthesis
@@ -380,8 +383,8 @@ ECO_LIB_SCRIPTS := flow/eco/eco_layout.tcl flow/eco/eco_patch.tcl flow/eco/eco_s
 
 $(HOLD_SRC)/.inputs: FORCE
 	@mkdir -p $(HOLD_SRC)
-	@find $(HOLD_COPIED) -type f | LC_ALL=C sort | xargs sha256sum | cat - $(HOLD_PATCHES) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@find $(HOLD_COPIED) -type f | LC_ALL=C sort | xargs sha256sum | cat - $(HOLD_PATCHES) | sha256sum > $@.new.$(stamp_id)
+	@if cmp -s $@.new.$(stamp_id) $@; then rm $@.new.$(stamp_id); else mv $@.new.$(stamp_id) $@; fi
 
 $(HOLD_SRC)/.done: $(HOLD_SRC)/.inputs $(HOLD_PATCHES)
 	find $(HOLD_SRC) -mindepth 1 -maxdepth 1 ! -name .inputs -exec rm -rf {} +
@@ -448,8 +451,8 @@ hold-cases-check-bad:
 # Synthesis of the patched RTL, the netlist that the ECO copies its cones from
 $(HOLD_DIR)/.1_synth.inputs: $(HOLD_SRC)/.done FORCE
 	@mkdir -p $(HOLD_DIR)/logs $(HOLD_DIR)/reports
-	@sha256sum $(HOLD_RTL_FILES) tools/synth.tcl $(SDC_FILE) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(HOLD_RTL_FILES) tools/synth.tcl $(SDC_FILE) | sha256sum > $@.new.$(stamp_id)
+	@if cmp -s $@.new.$(stamp_id) $@; then rm $@.new.$(stamp_id); else mv $@.new.$(stamp_id) $@; fi
 
 $(HOLD_DIR)/1_synth.v: $(HOLD_DIR)/.1_synth.inputs
 	$(call run_synth,$(HOLD_DIR),$(HOLD_RTL_FILES))
@@ -640,8 +643,8 @@ HOLD_LAYOUT_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(HOLD_DIR) -o $(HOLD_
 
 define eco_hash
 	@mkdir -p $(HOLD_DIR)/logs $(HOLD_DIR)/reports
-	@sha256sum $(1) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(1) | sha256sum > $@.new.$(stamp_id)
+	@if cmp -s $@.new.$(stamp_id) $@; then rm $@.new.$(stamp_id); else mv $@.new.$(stamp_id) $@; fi
 endef
 
 define run_eco_script
@@ -881,8 +884,8 @@ GAIN_RTL_FILES = $(sort $(wildcard $(GAIN_SRC)/rtl/*.v))
 
 $(GAIN_SRC)/.inputs: FORCE
 	@mkdir -p $(GAIN_SRC)
-	@find $(HOLD_COPIED) -type f | LC_ALL=C sort | xargs sha256sum | cat - $(HOLD_PATCHES) $(GAIN_PATCHES) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@find $(HOLD_COPIED) -type f | LC_ALL=C sort | xargs sha256sum | cat - $(HOLD_PATCHES) $(GAIN_PATCHES) | sha256sum > $@.new.$(stamp_id)
+	@if cmp -s $@.new.$(stamp_id) $@; then rm $@.new.$(stamp_id); else mv $@.new.$(stamp_id) $@; fi
 
 $(GAIN_SRC)/.done: $(GAIN_SRC)/.inputs $(HOLD_PATCHES) $(GAIN_PATCHES)
 	find $(GAIN_SRC) -mindepth 1 -maxdepth 1 ! -name .inputs -exec rm -rf {} +
@@ -900,8 +903,8 @@ gain-sources: $(GAIN_SRC)/.done
 # netlist that the endpoint comparison reads
 $(GAIN_DIR)/.1_synth.inputs: $(GAIN_SRC)/.done FORCE
 	@mkdir -p $(GAIN_DIR)/logs $(GAIN_DIR)/reports
-	@sha256sum $(GAIN_RTL_FILES) tools/synth.tcl $(SDC_FILE) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(GAIN_RTL_FILES) tools/synth.tcl $(SDC_FILE) | sha256sum > $@.new.$(stamp_id)
+	@if cmp -s $@.new.$(stamp_id) $@; then rm $@.new.$(stamp_id); else mv $@.new.$(stamp_id) $@; fi
 
 $(GAIN_DIR)/1_synth.v: $(GAIN_DIR)/.1_synth.inputs
 	$(call run_synth,$(GAIN_DIR),$(GAIN_RTL_FILES))
@@ -1326,8 +1329,8 @@ LP_BASE := build/$(BLOCK)
 $(LP_SRC)/.inputs: FORCE
 	@mkdir -p $(LP_SRC)
 	@find $(HOLD_COPIED) -type f | LC_ALL=C sort | xargs sha256sum | \
-	  cat - $(HOLD_PATCHES) $(GAIN_PATCHES) $(LP_PATCHES) $(LP_CELLS) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	  cat - $(HOLD_PATCHES) $(GAIN_PATCHES) $(LP_PATCHES) $(LP_CELLS) | sha256sum > $@.new.$(stamp_id)
+	@if cmp -s $@.new.$(stamp_id) $@; then rm $@.new.$(stamp_id); else mv $@.new.$(stamp_id) $@; fi
 
 $(LP_SRC)/.done: $(LP_SRC)/.inputs
 	find $(LP_SRC) -mindepth 1 -maxdepth 1 ! -name .inputs -exec rm -rf {} +
@@ -1344,8 +1347,8 @@ low-power-sources: $(LP_SRC)/.done
 
 $(LP_DIR)/.1_synth.inputs: $(LP_SRC)/.done FORCE
 	@mkdir -p $(LP_DIR)/logs $(LP_DIR)/reports
-	@sha256sum $(LP_RTL_FILES) tools/synth.tcl $(SDC_FILE) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(LP_RTL_FILES) tools/synth.tcl $(SDC_FILE) | sha256sum > $@.new.$(stamp_id)
+	@if cmp -s $@.new.$(stamp_id) $@; then rm $@.new.$(stamp_id); else mv $@.new.$(stamp_id) $@; fi
 
 $(LP_DIR)/1_synth.v: $(LP_DIR)/.1_synth.inputs
 	$(call run_synth,$(LP_DIR),$(LP_RTL_FILES))
@@ -1361,8 +1364,8 @@ LP_ENV := BUILD_DIR=$(LP_DIR) FLOW_BLOCK=low_power NETLIST=$(LP_DIR)/1_synth.v F
 define lp_stage
 $(LP_DIR)/.$(1).inputs: $(LP_DIR)/$(2) FORCE
 	@mkdir -p $(LP_DIR)/logs $(LP_DIR)/reports
-	@sha256sum $(LP_DIR)/$(2) $(3) $(LP_FLOW_SCRIPTS) $(SDC_FILE) | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@sha256sum $(LP_DIR)/$(2) $(3) $(LP_FLOW_SCRIPTS) $(SDC_FILE) | sha256sum > $$@.new.$(stamp_id)
+	@if cmp -s $$@.new.$(stamp_id) $$@; then rm $$@.new.$(stamp_id); else mv $$@.new.$(stamp_id) $$@; fi
 
 $(LP_DIR)/$(1).odb: $(LP_DIR)/.$(1).inputs
 	$(LP_ENV) $(PNR) -log $(LP_DIR)/logs/$(1).log $(3) > /dev/null || { tail -20 $(LP_DIR)/logs/$(1).log; exit 1; }
@@ -1400,8 +1403,8 @@ $(LP_DIR)/.signoff_parasitics.done: $(LP_DIR)/10_final.odb
 
 $(LP_DIR)/.11_hold_signoff.inputs: $(LP_DIR)/.signoff_parasitics.done FORCE
 	@sha256sum $(LP_DIR)/10_final.odb $(LP_PARASITICS)/parasitics/SS.spef $(LP_PARASITICS)/parasitics/FF.spef \
-	  flow/low_power/stages/11_hold_signoff.tcl $(LP_FLOW_SCRIPTS) $(SDC_FILE) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	  flow/low_power/stages/11_hold_signoff.tcl $(LP_FLOW_SCRIPTS) $(SDC_FILE) | sha256sum > $@.new.$(stamp_id)
+	@if cmp -s $@.new.$(stamp_id) $@; then rm $@.new.$(stamp_id); else mv $@.new.$(stamp_id) $@; fi
 
 $(LP_FINAL)/10_final.odb: $(LP_DIR)/.11_hold_signoff.inputs
 	mkdir -p $(LP_FINAL)/logs $(LP_FINAL)/reports
@@ -1485,8 +1488,8 @@ SG_RTL_FILES = $(sort $(wildcard $(SG_SRC)/rtl/*.v))
 $(SG_SRC)/.inputs: FORCE
 	@mkdir -p $(SG_SRC)
 	@find $(HOLD_COPIED) -type f | LC_ALL=C sort | xargs sha256sum | \
-	  cat - $(HOLD_PATCHES) $(GAIN_PATCHES) $(LP_PATCHES) $(LP_CELLS) $(SG_PATCHES) $(SG_CELLS) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	  cat - $(HOLD_PATCHES) $(GAIN_PATCHES) $(LP_PATCHES) $(LP_CELLS) $(SG_PATCHES) $(SG_CELLS) | sha256sum > $@.new.$(stamp_id)
+	@if cmp -s $@.new.$(stamp_id) $@; then rm $@.new.$(stamp_id); else mv $@.new.$(stamp_id) $@; fi
 
 $(SG_SRC)/.done: $(SG_SRC)/.inputs
 	find $(SG_SRC) -mindepth 1 -maxdepth 1 ! -name .inputs -exec rm -rf {} +
@@ -1503,8 +1506,8 @@ speed-grade-sources: $(SG_SRC)/.done
 
 $(SG_DIR)/.1_synth.inputs: $(SG_SRC)/.done FORCE
 	@mkdir -p $(SG_DIR)/logs $(SG_DIR)/reports
-	@{ sha256sum $(SG_RTL_FILES) tools/synth.tcl $(SDC_FILE); echo $(SG_PERIOD_PS); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(SG_RTL_FILES) tools/synth.tcl $(SDC_FILE); echo $(SG_PERIOD_PS); } | sha256sum > $@.new.$(stamp_id)
+	@if cmp -s $@.new.$(stamp_id) $@; then rm $@.new.$(stamp_id); else mv $@.new.$(stamp_id) $@; fi
 
 $(SG_DIR)/1_synth.v: $(SG_DIR)/.1_synth.inputs
 	CLK_PERIOD_PS=$(SG_PERIOD_PS) $(call run_synth,$(SG_DIR),$(SG_RTL_FILES))
@@ -1520,8 +1523,8 @@ SG_ENV = CLK_PERIOD_PS=$(SG_PERIOD_PS) FLOW_BLOCK=speed_grade FLOW_BASE_DEF=$(LP
 define sg_stage
 $(1)/.$(2).inputs: $(1)/$(3) FORCE
 	@mkdir -p $(1)/logs $(1)/reports
-	@{ sha256sum $(1)/$(3) $(4) $$(SG_FLOW_SCRIPTS) $$(SDC_FILE); echo $$(SG_PERIOD_PS); } | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@{ sha256sum $(1)/$(3) $(4) $$(SG_FLOW_SCRIPTS) $$(SDC_FILE); echo $$(SG_PERIOD_PS); } | sha256sum > $$@.new.$(stamp_id)
+	@if cmp -s $$@.new.$(stamp_id) $$@; then rm $$@.new.$(stamp_id); else mv $$@.new.$(stamp_id) $$@; fi
 
 $(1)/$(2).odb: $(1)/.$(2).inputs
 	$$(SG_ENV) BUILD_DIR=$(1) NETLIST=$(1)/1_synth.v $$(PNR) -log $(1)/logs/$(2).log $(4) > /dev/null \
@@ -1534,8 +1537,8 @@ SG_MEASURE := $(SG_DIR)/measure
 
 $(SG_MEASURE)/.1_synth.inputs: $(LP_SRC)/.done FORCE
 	@mkdir -p $(SG_MEASURE)/logs $(SG_MEASURE)/reports
-	@{ sha256sum $(LP_RTL_FILES) tools/synth.tcl $(SDC_FILE); echo $(SG_PERIOD_PS); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(LP_RTL_FILES) tools/synth.tcl $(SDC_FILE); echo $(SG_PERIOD_PS); } | sha256sum > $@.new.$(stamp_id)
+	@if cmp -s $@.new.$(stamp_id) $@; then rm $@.new.$(stamp_id); else mv $@.new.$(stamp_id) $@; fi
 
 $(SG_MEASURE)/1_synth.v: $(SG_MEASURE)/.1_synth.inputs
 	CLK_PERIOD_PS=$(SG_PERIOD_PS) $(call run_synth,$(SG_MEASURE),$(LP_RTL_FILES))
@@ -1614,8 +1617,8 @@ $(SG_DIR)/.signoff_parasitics.done: $(SG_DIR)/10_final.odb
 $(SG_DIR)/.11_hold_signoff.inputs: $(SG_DIR)/.signoff_parasitics.done FORCE
 	@{ sha256sum $(SG_DIR)/10_final.odb $(SG_PARASITICS)/parasitics/SS.spef $(SG_PARASITICS)/parasitics/FF.spef \
 	  $(SG_PARASITICS)/parasitics/TT.spef $(SG_SLEW_SCRIPT) $(SG_HOLD_SCRIPT) $(SG_FLOW_SCRIPTS) $(SDC_FILE); \
-	  echo $(SG_PERIOD_PS) $(SG_CLOCK_SLEW_LIMIT_PS); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	  echo $(SG_PERIOD_PS) $(SG_CLOCK_SLEW_LIMIT_PS); } | sha256sum > $@.new.$(stamp_id)
+	@if cmp -s $@.new.$(stamp_id) $@; then rm $@.new.$(stamp_id); else mv $@.new.$(stamp_id) $@; fi
 
 SG_HOLD_SCRIPT := flow/speed_grade/stages/11_hold_signoff.tcl
 # The clock slew limit at TT is 35 ps; the buffers are listed 1 ps inside it.
@@ -1656,8 +1659,8 @@ SG_RESET_X = RESET_X_SOURCES="$(SG_RTL_FILES) tb/sram/fakeram_256x128.v tb/sram/
 SG_FINAL_PARASITICS := $(SG_DIR)/final_parasitics
 
 $(SG_DIR)/.final_parasitics.inputs: $(SG_FINAL)/10_final.gds FORCE
-	@sha256sum $(SG_FINAL)/10_final.def signoff/$(BLOCK)_speed_grade.toml | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(SG_FINAL)/10_final.def signoff/$(BLOCK)_speed_grade.toml | sha256sum > $@.new.$(stamp_id)
+	@if cmp -s $@.new.$(stamp_id) $@; then rm $@.new.$(stamp_id); else mv $@.new.$(stamp_id) $@; fi
 
 $(SG_DIR)/.final_parasitics.done: $(SG_DIR)/.final_parasitics.inputs
 	signoff run signoff/$(BLOCK)_speed_grade.toml --only parasitics -j $(FLOW_THREADS) --out $(SG_FINAL_PARASITICS) \
@@ -1728,8 +1731,8 @@ $(MD_SRC)/.inputs: FORCE
 	@mkdir -p $(MD_SRC)
 	@find $(HOLD_COPIED) -type f | LC_ALL=C sort | xargs sha256sum | \
 	  cat - $(HOLD_PATCHES) $(GAIN_PATCHES) $(LP_PATCHES) $(LP_CELLS) $(SG_PATCHES) $(SG_CELLS) $(MD_PATCHES) | \
-	  sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	  sha256sum > $@.new.$(stamp_id)
+	@if cmp -s $@.new.$(stamp_id) $@; then rm $@.new.$(stamp_id); else mv $@.new.$(stamp_id) $@; fi
 
 $(MD_SRC)/.done: $(MD_SRC)/.inputs
 	find $(MD_SRC) -mindepth 1 -maxdepth 1 ! -name .inputs -exec rm -rf {} +
@@ -1746,8 +1749,8 @@ mend-sources: $(MD_SRC)/.done
 
 $(MD_DIR)/.1_synth.inputs: $(MD_SRC)/.done FORCE
 	@mkdir -p $(MD_DIR)/logs $(MD_DIR)/reports
-	@{ sha256sum $(MD_RTL_FILES) tools/synth.tcl $(SDC_FILE); echo $(SG_PERIOD_PS); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(MD_RTL_FILES) tools/synth.tcl $(SDC_FILE); echo $(SG_PERIOD_PS); } | sha256sum > $@.new.$(stamp_id)
+	@if cmp -s $@.new.$(stamp_id) $@; then rm $@.new.$(stamp_id); else mv $@.new.$(stamp_id) $@; fi
 
 $(MD_DIR)/1_synth.v: $(MD_DIR)/.1_synth.inputs
 	CLK_PERIOD_PS=$(SG_PERIOD_PS) $(call run_synth,$(MD_DIR),$(MD_RTL_FILES))
@@ -1792,8 +1795,8 @@ $(MD_DIR)/.signoff_parasitics.done: $(MD_DIR)/10_final.odb
 $(MD_DIR)/.11_hold_signoff.inputs: $(MD_DIR)/.signoff_parasitics.done FORCE
 	@{ sha256sum $(MD_DIR)/10_final.odb $(MD_PARASITICS)/parasitics/SS.spef $(MD_PARASITICS)/parasitics/FF.spef \
 	  $(MD_PARASITICS)/parasitics/TT.spef $(SG_SLEW_SCRIPT) $(SG_HOLD_SCRIPT) $(SG_FLOW_SCRIPTS) $(SDC_FILE); \
-	  echo $(SG_PERIOD_PS) $(SG_CLOCK_SLEW_LIMIT_PS); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	  echo $(SG_PERIOD_PS) $(SG_CLOCK_SLEW_LIMIT_PS); } | sha256sum > $@.new.$(stamp_id)
+	@if cmp -s $@.new.$(stamp_id) $@; then rm $@.new.$(stamp_id); else mv $@.new.$(stamp_id) $@; fi
 
 $(MD_FINAL)/10_final.odb: $(MD_DIR)/.11_hold_signoff.inputs
 	mkdir -p $(MD_FINAL)/logs $(MD_FINAL)/reports
@@ -1824,8 +1827,8 @@ MD_RESET_X = RESET_X_SOURCES="$(MD_RTL_FILES) tb/sram/fakeram_256x128.v tb/sram/
 MD_FINAL_PARASITICS := $(MD_DIR)/final_parasitics
 
 $(MD_DIR)/.final_parasitics.inputs: $(MD_FINAL)/10_final.gds FORCE
-	@sha256sum $(MD_FINAL)/10_final.def signoff/$(BLOCK)_mend.toml | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(MD_FINAL)/10_final.def signoff/$(BLOCK)_mend.toml | sha256sum > $@.new.$(stamp_id)
+	@if cmp -s $@.new.$(stamp_id) $@; then rm $@.new.$(stamp_id); else mv $@.new.$(stamp_id) $@; fi
 
 $(MD_DIR)/.final_parasitics.done: $(MD_DIR)/.final_parasitics.inputs
 	signoff run signoff/$(BLOCK)_mend.toml --only parasitics -j $(FLOW_THREADS) --out $(MD_FINAL_PARASITICS) \

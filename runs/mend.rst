@@ -185,6 +185,16 @@ mutants; the two survivors are the kinds listed for 3.0.
 In a fresh clone of ``b8a350e`` with a bare environment and an empty
 ``HOME``, ``.ci/run`` passed in 2,304 s on 6 threads beside the record run.
 
+A fresh clone of ``0026ba9`` with an empty ``build/`` rebuilt release 1.0
+(``make final``, 14 threads), then 3.0 and 3.1 (``make speed-grade-final``
+and ``make mend-final``, 7 threads each). Their routed DEFs are
+byte-identical to release 1.0's (sha256 ``664a59d9``), to release 3.0's
+(``fcb2d27b``) and to the recorded 3.1 layout (``879734b1``, built on 8
+threads). The two side-by-side makes first collided on 1.0's stage
+fingerprint files, which both refresh, and 3.0 was started again alone
+after the 1.0 build. The whole release run over every release was not
+repeated.
+
 Sign-off figures on the release layout:
 
 =============================  ====================================  =====================================
