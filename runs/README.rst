@@ -45,6 +45,7 @@ release run, all five  9d5ed0c  sign-off   +1.1      0         +1.9       0     
 3.1 balanced           3ac6892  sign-off   +1.1      0         +1.0       0         not run     --only slack,clocks; PASS 54 and 24 of 24 after the receiver balancing
 3.1 bench on 3.0 RTL   b8a350e  bench      -         -         -          -         -           the 3.1 checks on the 3.0 RTL: 5 of 12 runs fail, each on its added check
 3.1, recorded          b8a350e  sign-off   +1.1      0         +1.0       0         0           OPEN with --record; 100.59 mW; goals open: setup +50 ps, insertion
+DRC 3.1, five seeds    ec45482  drc        -         -         -          -         0           seeds 1 to 5 on the release layout; six draws saw 49% of the die
 =====================  =======  =========  ========  ========  =========  ========  ==========  ===============================================
 
 Sign-off 2 missed only in shift mode (``scan_out[7]`` under a crossing bound);

@@ -183,7 +183,8 @@ simulation. Coverage was 99.10% of lines and 98.16% of branches, and 28 of
 mutants; the two survivors are the kinds listed for 3.0.
 
 In a fresh clone of ``b8a350e`` with a bare environment and an empty
-``HOME``, ``.ci/run`` passed in 2,304 s on 6 threads beside the record run.
+``HOME``, ``.ci/run`` passed in 2,304 s on 6 threads beside the record run,
+and in a fresh clone of ``ec45482`` in 2,049 s beside the DRC draws below.
 
 A fresh clone of ``0026ba9`` with an empty ``build/`` rebuilt release 1.0
 (``make final``, 14 threads), then 3.0 and 3.1 (``make speed-grade-final``
@@ -213,7 +214,7 @@ cells                          60,540 synthesized, 67,919 placed     59,520 synt
 SLVT share                     20.0% (13,601 cells)                  21.2%
 scan chains                    8 of 1,882 or 1,883 flops             8 of 1,870 or 1,871 flops
 line, BIST cycles              7,610 and 2,627                       7,610 and 2,627
-DRC                            0 judged markers (default draw)       0 in six draws, 50% of the die
+DRC                            0 in six draws, 49% of the die        0 in six draws, 50% of the die
 =============================  ====================================  =====================================
 
 Failed or unchecked
@@ -231,8 +232,32 @@ Failed or unchecked
 * In ``stripes_pixels`` phases 0 and 2 of the pixel stripes are left out:
   the strip-end clamp at levels 1 and 2 throws ``dx`` off there with or
   without the mend, a separate cause that 3.1 does not touch.
-* Sign-off's DRC ran on its default draw only; the other draws of 3.0 were
-  not repeated on 3.1.
+* DRC saw 284 of the die's 578 windows in six draws; the rest is
+  unchecked.
 * The macro leads (+90.4 ps at SS) are above the 60 ps aimed at.
 * The macros' power and timing rest on the abstract fakeram views, so the
   power, the IR drop and the macro paths are estimates.
+
+DRC
+---
+
+The recorded run's default draw and ``signoff run
+signoff/seam_aligner_mend.toml --only drc --seed N`` for seeds 1 to 5 each
+found 0 judged markers (the stock markers, 62,093 to 64,390 a draw, lie in
+the 14 or 15 rules that stock blocks break too and are not judged).
+``scripts/eco_windows.py`` counts what the six draws saw together:
+
+.. code-block:: text
+
+   windows holding cells that build/mend/final/10_final.def adds to build/seam_aligner/10_final.def: 392 of 578
+   draw windows_drawn target_windows_seen
+   build/signoff/seam_aligner_mend 115 115
+   build/signoff/md-drc-seed1 115 115
+   build/signoff/md-drc-seed2 114 114
+   build/signoff/md-drc-seed3 116 116
+   build/signoff/md-drc-seed4 115 115
+   build/signoff/md-drc-seed5 116 116
+   seen by the draws together: 284 of 392
+
+So 284 windows were checked, 49% of the die and 72% of the windows that hold
+a cell. Most of the two eastern columns and the die's corners are unseen.
