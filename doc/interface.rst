@@ -194,10 +194,10 @@ synchronizer.
   its first access cycle with ``pslverr = 1`` and no effect. APB-side registers
   (``ID``, ``BIST_*``) respond normally.
 * An access to a core register that is open when the APB side first sees the
-  flag ends in that cycle, with its normal result if its acknowledge is seen
-  then, and with ``pslverr = 1`` otherwise. At the rated clocks this is at
-  most four ``pclk`` cycles after ``rst_n`` falls, while the reset is still
-  held. It never hangs and never returns cleared data without ``pslverr``.
+  flag ends in the next cycle, with its normal result if its acknowledge is
+  seen then, and with ``pslverr = 1`` otherwise. At the rated clocks this is
+  at most five ``pclk`` cycles after ``rst_n`` falls. It never hangs and never
+  returns cleared data without ``pslverr``.
 * The request of such an access stays open to the core, which answers it with
   an error once the 16-cycle stretch has ended, and the APB side then closes
   it. An access to a core register that begins after the flag has cleared

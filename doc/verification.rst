@@ -599,6 +599,6 @@ and take about 23 s together, and the bench counts 7,610 cycles a line and
 
 In ``stripes_pixels``, stripes of period four pixels at phases 0 and 2 are
 not estimated to the true displacement, with or without the mend: at levels
-1 and 2 the strip-end clamp leaves edges that throw ``dx`` half a period or
-more away. The case therefore holds phases 1 and 3 only (reference model
+1 and 2 the strip-end clamp leaves edges that throw ``dx`` several periods
+away. The case therefore holds phases 1 and 3 only (reference model
 README).

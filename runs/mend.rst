@@ -228,7 +228,7 @@ Failed or unchecked
   uncovered lines). It would need a core reset within about three ``pclk``
   cycles of a run's end and a new start in between.
 * The access check allows 10 ``pclk`` edges from the fall of ``rst_n``,
-  where the interface states at most four cycles.
+  where the interface states at most five cycles.
 * In ``stripes_pixels`` phases 0 and 2 of the pixel stripes are left out:
   the strip-end clamp at levels 1 and 2 throws ``dx`` off there with or
   without the mend, a separate cause that 3.1 does not touch.
